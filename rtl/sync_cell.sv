@@ -1,0 +1,15 @@
+// Two-stage synchronizer
+module sync_cell (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    data_out    <= first_stage;
+  end
+
+endmodule
