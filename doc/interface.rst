@@ -27,14 +27,14 @@ Decode interval              3       ``ceil(6 / D)`` cycles
 Clocks and resets
 -----------------
 
-============== ========= ============================================================
-Port           Direction Description
-============== ========= ============================================================
-``clk_core``   in        Core clock, 1.0 GHz
-``clk_recon``  in        Reconstruction clock, 750 MHz, asynchronous to ``clk_core``
-``rst_core_n`` in        Core reset, active low, asserted asynchronously
-``rst_recon_n``in        Reconstruction reset, active low, asserted asynchronously
-============== ========= ============================================================
+=============== ========= ============================================================
+Port            Direction Description
+=============== ========= ============================================================
+``clk_core``    in        Core clock, 1.0 GHz
+``clk_recon``   in        Reconstruction clock, 750 MHz, asynchronous to ``clk_core``
+``rst_core_n``  in        Core reset, active low, asserted asynchronously
+``rst_recon_n`` in        Reconstruction reset, active low, asserted asynchronously
+=============== ========= ============================================================
 
 Both clocks run in every reset state. In the shift mode both clock ports run at
 100 MHz with ``scan_en`` and ``scan_mode`` high.
@@ -260,7 +260,7 @@ again in every cycle that it waits, in the order below.
 4   A tile lies outside the picture                                  error
 5   A tile lies in a CTU before the oldest resident CTU, or beyond   error
     the newest plus one
-6   A tile carries the dropped mark                                  error
+6   A tile in a resident CTU carries the dropped mark                error
 7   A tile lies in the CTU after the newest (the CTU being coded),   wait
     whatever its index entry says
 8   A tile lies in the newest CTU and is not written                 wait
@@ -305,8 +305,11 @@ Two configuration packets         Packets take effect in stream order. A
                                   palette restore reads the snapshot written by
                                   the last snapshot packet before it.
 Two tiles of one position         The later tile replaces the earlier index
-                                  entry. A fetch accepted before the replacing
-                                  index write returns the earlier samples.
+                                  entry at edge W. A fetch accepted at W + 2 or
+                                  earlier returns the earlier samples, whose
+                                  lines stay intact while the CTU is resident,
+                                  and one accepted later returns the later
+                                  samples.
 A tile and a dropped copy of it   The dropped mark replaces the entry, and
                                   fetches of the tile are error fetches until a
                                   complete copy arrives.
@@ -321,7 +324,10 @@ slot is evicted, the slot's index entries are cleared, and then the new CTU
 becomes the newest. A tile of a CTU beyond the newest plus one evicts every
 resident CTU before its own opens. Each bank is a ring of 512 lines, and when a
 tile would overwrite lines of the oldest CTU, the oldest CTU is evicted first.
-The oldest CTU advances by one at each eviction.
+The oldest CTU advances by one at each eviction. A tile that finds its bank's
+ring full of the newest CTU's own lines (possible only when tiles of that CTU
+are sent again many times) is dropped and its entry gets the dropped mark,
+because waiting for room would never end.
 
 A picture start evicts every CTU, sets the picture number and size, and leaves
 the window empty (``res_valid`` low) until the first tile of the new picture.

@@ -1,0 +1,194 @@
+Integration
+===========
+
+Lomnica-ibcref is placed in each encode core as one hard block of about 180 x
+250 um, with the reconstruction stage and the block-vector search on its west
+side and the cost engine on its east side. This page gives what the chip must
+provide and what it receives. The port behaviour is specified in
+:doc:`interface`, and the block's construction in :doc:`plan`. RTL freeze is
+not declared yet, so the outline and the pin positions can still change.
+
+Clocks
+------
+
+============== ============ ========= ===================================
+Port           Functional   Shift     Notes
+============== ============ ========= ===================================
+``clk_core``   1.0 GHz      100 MHz   Fetch, store and output side
+``clk_recon``  750 MHz      100 MHz   Stream port only, asynchronous to
+               (1.333 ns)             ``clk_core``
+============== ============ ========= ===================================
+
+The block builds its own clock tree from each clock port. The two clocks need
+no phase relation, and the block's timing assumes none. The block divides
+neither clock, and every port is timed to one of the two clock ports. Both
+clocks must run whenever either reset is asserted, including at power-up.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_recon_n`` are active low and can be asserted
+asynchronously. The block synchronizes them itself, so the chip only has to
+meet the minimum length of 32 ns for each reset. The two may overlap in any
+way.
+
+To power up the block:
+
+#. Start both clocks.
+#. Assert both resets together and hold them low for at least 32 ns.
+#. Release them in either order.
+#. Send a picture-start packet before the first tile. Until it arrives, every
+   beat is discarded and every fetch returns ``ref_error``.
+
+A core reset alone closes the stream port, empties the stream buffer and drops
+every fetch in flight. Fetches accepted before it return no result, so the cost
+engine must stop waiting for them, for example by being reset with the core.
+After the release the reconstruction stage must send a picture start before it
+sends tiles again.
+
+A reconstruction reset alone holds ``rc_tready`` low and keeps every beat that
+was already accepted. The reconstruction stage must resend the interrupted
+packet from beat 0. Resident tiles and CTUs are kept.
+
+Pins
+----
+
+============ ============================================ =====
+Edge         Pins                                         Count
+============ ============================================ =====
+West         ``rc_`` (reconstruction stage) in the south  292
+             half, ``req_`` and ``res_`` (block-vector
+             search) in the north half, clocks and resets
+East         ``pal_`` at the north-east corner, ``ref_``   950
+             south of it (cost engine)
+South        ``scan_en``, ``scan_mode``, ``scan_in``,     34
+             ``scan_out``
+============ ============================================ =====
+
+Signal pins are on M4 on the east and west edges and on M5 on the south edge.
+
+The pin order is fixed in ``constraints/ibcref_pin_order.txt``. Build both
+neighbours' floorplans from that file rather than from this page. Each line names an edge and a port, and a bus is written
+``name[first:last]`` in the order of its bits. Pins follow the file's order
+along their edge, from north to south on the west and east edges and from west
+to east on the south edge. The file gives the following order.
+
+=========== =================================================================
+Edge        Order
+=========== =================================================================
+West        From the north corner, the block-vector search's ports
+            (``req_valid``, ``req_ready``, ``req_picture``, ``req_x``,
+            ``req_y``), then the residency map (``res_valid``,
+            ``res_picture``, ``res_oldest``, ``res_newest``,
+            ``res_written``), then ``clk_core``, ``rst_core_n``,
+            ``clk_recon`` and ``rst_recon_n``, then the reconstruction
+            stream (``rc_tvalid``, ``rc_tready``, ``rc_tlast``,
+            ``rc_tuser``, ``rc_tdata``) down to the south corner. Every bus
+            starts at bit 0.
+East        From the north-east corner, the cost engine's palette port
+            (``pal_valid``, ``pal_last``, ``pal_index``, ``pal_data``), then
+            ``ref_valid``, ``ref_error`` and ``ref_data`` from bit 0 to bit
+            911. The reference block therefore runs in sample order, luma
+            first and Cr last toward the south corner.
+South       ``scan_en`` and ``scan_mode`` at the west end, then each chain's
+            ``scan_in`` and ``scan_out`` side by side, from chain 0 to chain
+            15.
+=========== =================================================================
+
+Because ``ref_data`` runs in sample order, the cost engine can place its input
+registers in the same order along its own west edge without crossing wires.
+
+Boundary timing
+---------------
+
+The budgets below are the parts of a 1.0 ns (``clk_core``) or 1.333 ns
+(``clk_recon``) cycle that lie outside the block. For an input, the neighbour's
+clock-to-output and the wire must arrive within the budget after the clock
+edge. For an output, the wire and the neighbour's setup must fit in the budget
+before the next edge.
+
+============================== ============= ========= ========================
+Ports                          Clock         Direction Outside the block
+============================== ============= ========= ========================
+``rc_tvalid``, ``rc_tdata``,   ``clk_recon`` in        530 ps
+``rc_tuser``, ``rc_tlast``
+``rc_tready``                  ``clk_recon`` out       530 ps
+``req_valid``, ``req_x``,      ``clk_core``  in        450 ps
+``req_y``, ``req_picture``
+``req_ready``, ``res_``        ``clk_core``  out       500 ps
+``ref_``, ``pal_``             ``clk_core``  out       400 ps
+Scan ports                     shift clocks  in, out   3.0 ns
+============================== ============= ========= ========================
+
+Each input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and each output as
+loaded with 4 fF. If a neighbour drives more weakly or loads more heavily,
+buffer the net outside the block. Every output comes straight from a register.
+
+Fetch latency
+-------------
+
+The cost engine receives the result of every accepted fetch a fixed number of
+cycles after the accept. With the planned two decoders a lane, L is 15
+``clk_core`` cycles: a fetch accepted at edge A has ``ref_valid`` high in the
+cycle after edge ``A + 15``, so the cost engine captures it at edge ``A + 16``.
+Error fetches arrive at the same time with ``ref_error`` high and ``ref_data``
+zero. The latency never varies, and the store holds off requests with
+``req_ready`` instead. L follows the decoder count (18, 15 and 14 cycles for
+one, two and three decoders), so the cost engine must be built for the value in
+:doc:`interface`.
+
+``ref_valid`` is high for one cycle a result. Because fetches are accepted at
+least three cycles apart, results are also at least three cycles apart. The
+cost engine has no way to stall the output, so it must take every result.
+
+Supply
+------
+
+The block's ``VDD`` and ``VSS`` pins are the stripes of its mesh on M8 and M9.
+Connect the chip's grid to those stripes across the whole block, not only at
+its edges, because the block's IR drop is analysed with every stripe supplied.
+The block uses M1 to M7 for signals and M8 and M9 for the mesh, so route no
+chip signals over it.
+
+The block is held to a static IR drop of 3% on each rail, measured from its
+own supply pins. The chip's drop up to those pins adds to it and must come out
+of the chip's own share of the budget. The block's analysis takes 1.5 mW for
+each pool macro, 0.8 mW for each index macro and 0.3 mW for the palette macro,
+plus the cell power of the sustained workload.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each
+within one clock domain. Chain 15 is clocked by ``clk_recon`` and chains 0 to
+14 by ``clk_core``. In the shift mode, drive both clock ports at 100 MHz
+with ``scan_en`` and ``scan_mode`` high. ``scan_en`` is also the test enable of
+every clock gate, so every register shifts. Every scan flop inverts the shifted
+value, and the patterns must allow for the inversions of each chain. In
+functional mode, hold ``scan_en`` and ``scan_mode`` low, and ``scan_out`` stays
+low. The chain lengths come from scan insertion.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the final routed database.
+
+============== ===============================================================
+View           Contents
+============== ===============================================================
+GDS            Routed layout with the standard cells merged. The kit has no
+               layout for the SRAM macros, so their cells are empty and the
+               chip must merge its own macro layout.
+LEF            Abstract with the outline, the signal pins, the supply pins
+               on M8 and M9, and obstructions on M1 to M7
+Liberty        Timing model of the block at the slow corner (SS, 0.63 V,
+               100 C) and the fast corner (FF, 0.77 V, 0 C), in functional
+               mode
+Netlist        Final Verilog netlist with the scan chains stitched
+SPEF           Parasitics extracted from the final route
+SDC            The block's constraints, one file for each mode (``func`` and
+               ``shift``)
+============== ===============================================================
+
+The SRAM timing in these views rests on the kit's typical-only macro models,
+derated by 10%, so the macro paths are estimates.
