@@ -180,7 +180,11 @@ The store checks every beat against the packet that it is receiving.
   its CTU is the newest resident CTU or a later one, its index entry is written
   with the dropped mark (see `Fetch outcome`_).
 - After a core reset, every beat is discarded up to beat 0 of a picture start.
-- A picture start whose width or height is 0 or over 128 is discarded.
+- A picture start whose width or height is 0 or over 128 is discarded. After a
+  core reset the store goes on waiting for a legal one.
+- A palette snapshot that is cut short leaves the entries that it has already
+  written, each with its row tag.
+- ``rc_tuser`` bits 31:26 are ignored.
 - A tile outside the picture (``tx >= 8 * width`` or ``ty >= 8 * height``), or
   in a CTU older than the newest resident CTU, is discarded without a mark.
 
@@ -349,14 +353,14 @@ Each reset must be held low for at least 32 ns. The two may overlap in any way.
 After power-up both resets must be asserted together.
 
 Reconstruction reset alone
-   ``rc_tready`` is low from the third ``clk_recon`` edge after
+   ``rc_tready`` is low from the fourth ``clk_recon`` edge after
    ``rst_recon_n`` falls until after it rises. Every beat accepted before is
    delivered. The packet that was interrupted is discarded when the next beat
    breaks its sequence, and complete tiles and CTUs stay resident.
 
 Core reset
    The reset is taken into the reconstruction domain first, which lowers
-   ``rc_tready`` within three ``clk_recon`` edges. The core logic enters reset
+   ``rc_tready`` within four ``clk_recon`` edges. The core logic enters reset
    within 10 ``clk_core`` edges after ``rst_core_n`` falls. While the core is in
    reset, ``req_ready``, ``ref_valid`` and ``pal_valid`` are low, ``res_valid``
    is low, and the stream buffer is emptied. Fetches accepted before the reset
