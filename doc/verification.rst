@@ -1,0 +1,138 @@
+Verification
+============
+
+The top-level testbench ``ibcref_tb`` (``tb/ibcref_tb.sv``) drives the block
+only through its ports and checks every result against its own model of the
+store, written from :doc:`interface`. It keeps a picture of its own, sends it as
+tile packets, compresses each tile on paper to find its line count, and follows
+the bank rings, CTU slots, evictions, picture numbers and dropped marks event by
+event. Every accepted fetch must return ``ref_valid`` exactly L = 15 cycles
+after its accept edge, with the samples cropped from the picture or with
+``ref_error``, as the fetch outcome table gives.
+
+Running the testbench
+---------------------
+
+The bench is built by Verilator from the design files of ``design.json``,
+followed by ``tb/ibcref_tb.sv``. You select a run with ``+test=NAME`` and vary
+the stimulus and the phase of ``clk_recon`` with ``+seed=N``. ``+period_ns``
+sets the ``clk_core`` period (1.0 by default), and ``clk_recon`` always runs at
+1.333 ns.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module ibcref_tb \
+     -o ibcref_tb -Mdir build/bench/obj <design files> tb/ibcref_tb.sv
+   build/bench/obj/ibcref_tb +test=workload +seed=1 +period_ns=1.0
+
+A run prints its progress, ends with ``BENCH PASS`` or ``BENCH FAIL``, and
+stops at the twelfth failed check. ``+trace`` adds a line for every accept,
+every judged outcome and every change of the residency map, and ``+gaps=N``
+puts up to N idle ``clk_recon`` cycles before each beat in every run.
+
+Checks in every run
+-------------------
+
+The checks below are made in every cycle after the power-up reset has acted.
+
+======================== =====================================================
+Check                    Rule
+======================== =====================================================
+Latency                  ``ref_valid`` in the cycle after edge A + L for every
+                         accept A, errors included, and at no other time
+Result                   Data equal to the crop of the bench's picture, with
+                         the chroma fifth column and row rule, or an error
+                         fetch with zero data, as the outcome table allows
+Wait                     A fetch accepted with data only after ``res_written``
+                         showed its tiles, and never while every rule says
+                         wait
+Liveness                 A request whose outcome is data or error is accepted
+                         within 32 cycles
+Request handshake        ``req_ready`` only for a request seen at two edges,
+                         low after the accept edge, and an error fetch accepted
+                         at the earliest edge
+Bank reservations        A data fetch reads bank b no sooner than
+                         max(n_b, 3) cycles after the last fetch that read it
+Residency map            ``res_valid``, ``res_picture``, ``res_oldest``,
+                         ``res_newest`` and ``res_written`` follow the model's
+                         events in order, zero while ``res_valid`` is low
+Palette                  64 consecutive entries per restore, ``pal_index`` 0
+                         to 63, ``pal_last`` on entry 63, data of the last
+                         snapshot with its row tag, and no packet behind a
+                         restore taken before its readout ends
+Resets                   No beat taken from the fourth ``clk_recon`` edge of
+                         either reset, no request taken and ``ref_valid``,
+                         ``pal_valid`` and ``res_valid`` low from the tenth
+                         ``clk_core`` edge of a core reset
+======================== =====================================================
+
+The store's progress through the stream is read from the residency map. A
+fetch is judged against every model state from the one shown in the cycle
+before its decision to the one shown two cycles after its accept, so an
+eviction or a replaced tile near the accept edge may give either outcome. A
+dropped tile must show as not written in ``res_written``.
+
+Runs
+----
+
+=============== =============================================================
+Run             What it checks
+=============== =============================================================
+``workload``    Sustained stream and back-to-back fetches of a compressible
+                picture (4x4 CTUs) and an incompressible one (4x2 CTUs),
+                with snapshots and restores. Prints ``FIGURE fetch_latency``,
+                ``FIGURE fetch_interval_compressible`` and
+                ``FIGURE fetch_interval_incompressible``
+``align``       All 64 alignments inside a CTU, across four CTUs, at the right
+                and bottom picture edges and across a CTU row boundary, random
+                positions inside and outside the picture, the last tile column
+                and row of a picture 128 CTUs wide, and a one-CTU picture
+``hazard``      Fetches of the newest CTU ahead of its tiles wait for the
+                write. Blocks of written tiles beside unwritten ones are
+                accepted (review case R1). A fetch into the CTU after the
+                newest waits for its tiles (R2). Errors beyond the newest plus
+                one and for a tile never written
+``eviction``    Slot reuse in a picture of 24 CTUs, ring capacity with 7-line
+                tiles in one bank while fetches hammer the oldest CTU, and
+                incompressible CTUs shrinking the window
+``picture``     Picture starts with a size out of range are discarded, a fetch
+                of the next picture waits for its start, 15- and 21-CTU
+                pictures (slots from 0 again), a leftover request of the old
+                picture, and a core reset in picture 1 followed by picture 2
+``palette``     Restore before any snapshot, the last snapshot wins, restores
+                back to back and between tiles
+``stream``      Random gaps in ``rc_tvalid`` with mixed tiles, then
+                back-pressure from incompressible tiles, fetches and restores
+``sequence``    Every beat sequence rule: a tile cut short, skipped beat
+                number, wrong ``rc_tlast``, position and type changes, stray
+                beats, replaced tiles, tiles outside the picture or in an
+                older CTU, dropped marks before and after the next CTU opens,
+                and a tile cut by a recon reset then sent again from beat 0
+``reset_recon`` Recon resets in mid-traffic, then a 32 ns reset at 18 offsets
+                across one beat's transfer; every tile still completes
+``reset_core``  A core reset in mid-traffic, errors until the next picture
+                start and correct data after it (R4), then a 32 ns reset at 14
+                offsets across a picture start's or a tile beat's transfer
+``reset_both``  Both resets at 32 ns, together, staggered and nested, at
+                offsets across a beat's transfer and at random points
+=============== =============================================================
+
+The throughput targets are an interval of 3.0 cycles while every tile read has
+three lines or fewer and 7.0 while every tile has seven. An interval is counted
+only between two fetches of the same kind, the second presented in the cycle
+after the first was accepted.
+
+What the ports cannot show
+--------------------------
+
+- The W + 3 rule is checked against ``res_written`` only. If the map shows a
+  tile one cycle before the spec's cycle, an accept at W + 2 passes.
+- The exact edge of an eviction is seen only through ``res_oldest``, so a fetch
+  within about one event of an eviction may return the old data or an error.
+  The fence after a clear is seen only through data that would be wrong.
+- When the store takes a restore packet from its buffer is not visible, so the
+  readout is only required to start within 400 cycles of the beat.
+- A reset's internal sequence (the acknowledge between the domains, the buffer
+  clear) is judged only through the port bounds and the beats that follow.
+- The bench starts from a random state only in the gate-level runs. In RTL
+  runs the resets fall at seeded points of live traffic instead.
