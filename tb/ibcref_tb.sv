@@ -1729,6 +1729,9 @@ module ibcref_tb;
       wait_stream();
       generator_mode = GEN_OFF;
       wait_fetches();
+
+      // let queued readouts finish
+      while (readouts.size() > 0) wait_core(1);
       if (readouts_checked != restores) fail($sformatf("%0d palette readouts for %0d restores", readouts_checked, restores));
       report("palette");
     endtask
