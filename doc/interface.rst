@@ -234,9 +234,10 @@ exactly the cycle that follows edge ``A + L``, for every accepted fetch, error
 fetches included. The store may hold ``req_ready`` low for any number of cycles
 but never changes L.
 
-``req_ready`` is registered. It rises no earlier than the third edge after the
-request appears, and falls at the edge that accepts the request. So a fetch is
-accepted at the earliest three cycles after the previous one.
+``req_ready`` is registered. It rises no earlier than the second edge after the
+request appears, so the request is accepted at the third edge at the earliest,
+and it falls at the edge that accepts the request. So a fetch is accepted at the
+earliest three cycles after the previous one.
 
 Let ``n_b`` be the line count of the tile that a fetch reads from bank ``b``. A
 fetch that reads bank ``b`` is accepted at ``A'`` only if ``A' - A_b >= n_b``
@@ -291,7 +292,7 @@ A fetch and the write of its tile The tile's lines are written to the pool
                                   edge W is seen by the lookup of edge W + 1, so
                                   a waiting fetch is accepted at W + 3 at the
                                   earliest, and ``res_written`` shows the tile
-                                  from the cycle after W + 1.
+                                  from the cycle that starts at edge W + 1.
 A fetch and an eviction           An eviction clears the CTU's residency at an
                                   edge C. A fetch of that CTU accepted at C or
                                   later is an error fetch. One accepted before C
