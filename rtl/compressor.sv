@@ -300,7 +300,11 @@ module compressor
 
   // merge the field and its header entry
   always_ff @(posedge lines_clock) begin
-    header[11*number_4 +: 11] <= entry_4;
+    for (int entry = 0; entry < 6; entry++) begin
+      if (number_4 == 3'(entry)) begin
+        header[11*entry +: 11] <= entry_4;
+      end
+    end
     if (first_4) begin
       offsets <= placed;
     end else begin
