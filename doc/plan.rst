@@ -594,11 +594,23 @@ setup are estimates.
        met by the 30 ps macro clock advance with 7 to 14 ps to spare
        (estimate).
 
-The cell budget is about 50,000 placed instances at two decoders a lane, hold
-and repair buffers included. The throughput targets are those of two decoders,
-so a larger count is met by correcting the estimate rather than by dropping to
-one decoder, which would double the interval for compressible tiles. SLVT cells
-stay at or below 28% of instances.
+The plan started from about 50,000 placed instances at two decoders a lane.
+The first synthesis of the full design (commit of the compressor header fix,
+``make synth``) gives 69,789 cells and 10,007 um2 of cell area, of which 14,426
+cells are flops. The area is close to the 11,000 um2 of the floorplan estimate,
+but the count is 1.4 times the planned one, because most of the area is in many
+small cells: the crop network, the tile slots and decoded samples of the four
+lanes, and the stream FIFO. The planned size is therefore corrected to about
+70,000 synthesized cells, with the placed count (repair and hold buffers
+included) taken from the placement runs in ``runs/``.
+
+``DECODERS_PER_LANE`` stays at 2. One decoder does not shrink the block,
+because fetches on different banks can then arrive every 3 cycles while each
+tile decodes for 6, so the crop needs a second store (four lanes and the crop
+come to 30,759 cells at one decoder against 30,908 at two). It would also double
+the interval for compressible tiles. Three decoders add about 4,000 cells and
+gain no throughput, since the request turnaround already limits the interval
+to 3 cycles. SLVT cells stay at or below 28% of instances.
 
 Approved cell list
 ------------------

@@ -1,0 +1,207 @@
+Physical flow
+=============
+
+The block is built by its own Yosys and OpenROAD scripts, one Tcl script per
+stage, driven by ``mk/flow.mk``. Each stage reads the database of the stage
+before it and writes ``build/flow/<stage>.odb`` and a netlist
+``build/flow/<stage>.v``. A stage runs again only when the content of its
+inputs changes: its scripts, the database or netlist before it, the RTL, the
+constraints and its settings are hashed into ``build/flow/<stage>.hash``, and
+that file is rewritten only when the hash differs.
+
+OpenROAD runs with 8 threads. The flow reads every ASAP7 cell flavour (LVT, RVT
+and SLVT) at the SS and FF corners, and the three SRAM macros by their typical
+views.
+
+Running the flow
+----------------
+
+========================== =====================================================
+Target                     What it does
+========================== =====================================================
+``make cells``             Builds the approved cell list and the dont-use list
+``make synth``             Synthesis to ``build/flow/synth.v``
+``make place``             Every stage to detailed placement
+``make flow-place``        Placement with its picture and both checks
+``make ci-flow``           Synthesis to global placement, the CI checks and
+                           ``signoff run --early`` on the placed database
+``make check-cells``       Banned-cell check on every netlist present
+``make check-floorplan``   Floorplan and scan targets on a placed database
+                           (``CHECK_PLACED``, detailed placement by default)
+``make build/flow/S.png``  Layout picture of stage ``S``
+========================== =====================================================
+
+``make check-cells-selftest`` and ``make check-floorplan-selftest`` show that
+both checks fail on bad inputs from ``tests/cases``.
+
+Stages
+------
+
+=============== ================================================================
+Stage           Work
+=============== ================================================================
+``synth``       Yosys: RTL through ``read_slang``, flat synthesis, flops mapped
+                to LVT ``DFFHQN``, logic mapped by ABC to LVT and RVT cells at
+                SS for 1000 ps, never to a banned cell
+``floorplan``   Core size from the synthesized area, tracks, macros and pins
+                placed by query
+``pdn``         Supply grid from M1 to M9, macro connections
+``taps``        Well taps and end caps, rows cut around the macros
+``scan``        Scan flops, clock gate test enables, 16 chains stitched by
+                location
+``global_place`` Timing-driven global placement
+``repair``      Port buffers, ``repair_design``, ``repair_timing`` at SS
+``detail_place`` Legal placement, reports and picture
+=============== ================================================================
+
+Approved cells
+--------------
+
+``scripts/approved_cells.py`` reads the installed Liberty files of every flavour
+at every corner on each run and writes ``approved.txt``, ``dont_use.txt``,
+``banned.tsv`` (each banned cell with its rule) and ``physical.txt`` to
+``build/flow/cells``. A cell is banned when:
+
+- it has a signal output and a fractional drive (``xp`` or ``p`` in its drive,
+  such as ``NAND2xp5``, ``NAND2x1p5``, ``ICGx2p67DC`` and the ``HB*xp67`` hold
+  buffers),
+- it is an SLVT flop, latch or clock gate,
+- it is an AOI, OAI, AO or OA cell with three three-input groups (``*333*``),
+- it is a flop without a scan twin of the same clock edge, inputs and outputs
+  (``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``), because every flop is swapped
+  for its scan twin after synthesis.
+
+Fillers, decaps and taps have no Liberty view and no signal pin. They are
+listed apart, so the one-site ``FILLERxp5`` stays usable.
+``scripts/check_cells.py`` fails on any banned cell or any cell that is not on
+either list, and reports the physical-only cells apart.
+
+Floorplan
+---------
+
+The core is sized for a starting utilization of 52% (cells and macros over the
+core) and is 1.4 times as tall as it is wide. With the synthesized cell area
+:math:`A_c` and the macro area :math:`A_m`:
+
+.. math::
+
+   W = \sqrt{\frac{A_c + A_m}{0.52 \cdot 1.4}}, \qquad H = 1.4\,W
+
+W is rounded up to the 0.054 um site and H to the 0.270 um row. The die adds
+2.16 um (eight rows) on every side for the pins.
+
+============================== ======================================
+Item                           Size
+============================== ======================================
+Pool macro ``fakeram_256x128`` 16.72 x 84.00 um, 8 of them
+Index macro ``fakeregfile_64x64`` 8.36 x 28.00 um, 4 of them
+Palette macro ``fakeram7_64x28`` 14.63 x 6.00 um
+Macro area :math:`A_m`         12,260 um2
+============================== ======================================
+
+The macros are placed by query, in name order within each master:
+
+- Pool: four columns, one per bank, each of two stacked macros (168 um) flush
+  with the north edge, in R0, so that each column's pins face west into its own
+  channel. The west band is 34 um and the east band 24 um, and the four
+  channels share what is left of the width equally:
+  :math:`c = (W - 34 - 24 - 4 \cdot 16.72) / 4`.
+- Index: stacked from the north edge at the east side of the west band, in R0,
+  so their pins face the request pins and the fetch logic. They are 2.16 um
+  apart, which is two keep-outs, so no sliver of rows lies between them, and
+  the stack of 118.5 um stays in the north half.
+- Palette: at the north-east corner, 5 um in from the east edge, mirrored (MY)
+  so its pins face the ``pal_`` pins.
+
+Every macro is fixed in R0 or MY, with its origin on the site grid in x and on
+the M4 track grid in y, so its M4 pins meet the tracks. Rows within 1.08 um
+(four rows) of a macro are cut, which is the keep-out around each macro.
+
+Pins
+----
+
+``constraints/ibcref_pin_order.txt`` gives the order of every pin on its edge,
+and it is the file that both neighbours read. Pins are spread evenly along
+their edge, 4 um clear of the corners, on the nearest track: M4 on the west and
+east edges, M5 on the south edge.
+
+========= =========================================================== ========
+Edge      Pins, in order                                              Pitch
+========= =========================================================== ========
+West      ``req_``, ``res_``, clocks and resets, ``rc_`` (north to     0.83 um
+          south)
+East      ``pal_`` at the north-east corner, then ``ref_valid``,       0.25 um
+          ``ref_error`` and ``ref_data`` in sample order
+South     ``scan_en``, ``scan_mode``, then ``scan_in`` and            5.0 um
+          ``scan_out`` of each chain in turn
+========= =========================================================== ========
+
+Power grid
+----------
+
+========== ================ =========== ========== ==========================
+Layer      Use              Width (um)  Pitch (um) Vias to the layer above
+========== ================ =========== ========== ==========================
+M1, M2     Follow-pins      0.018       0.54       M2 to M5 stacked
+M5         Straps           0.12        5.4        default
+M6         Straps           0.288       5.4        cut pitch 0.078
+M7         Straps           0.544       10.8       default
+M8         Mesh             1.6         21.6       cut pitch 0.114
+M9         Mesh, block pins 1.6         21.6
+========== ================ =========== ========== ==========================
+
+The SRAM supply pins are M4 bars across each macro. The M5 straps pass over
+the macros and meet every bar through a macro grid. The wider cut pitches keep
+the V6 spacing rule and the M9 wire rules, which the stock via arrays break.
+Signals route on M2 to M7 (clocks on M4 to M7). M1 holds the cell pins and the
+rails, and M8 and M9 are kept for power.
+
+Taps and scan
+-------------
+
+``TAPCELL_ASAP7_75t_R`` is placed every 25 um in alternate rows and at both
+ends of every row, which keeps every cell within the kit's 30 um of a tap.
+
+The scan stage swaps each ``DFFHQNx*`` for the ``SDFHx*`` of the same drive
+and flavour, with the same D, CLK and QN nets and SE on ``scan_en``, and puts
+every clock gate's SE on ``scan_en``. ``scan_replace`` crashes on this kit,
+so the swap is written with odb. The design is then placed roughly, and each
+clock domain is ordered in 10 um strips of alternating direction and cut into
+chains of nearly equal length. Chains 0 to 14 are in ``clk_core`` and chain 15
+is in ``clk_recon``, as the shift constraints expect. Each synchronizer's two
+stages stay together in a chain, so no chain ends on a first stage. SDFH has
+only QN, so every chain inverts at each flop.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.60. Repair buffers
+every port (``scan_en`` by ``insert_buffer``, because case analysis hides it
+from ``buffer_ports``), repairs slew, capacitance and fanout, and then repairs
+setup at SS. Every repair reads the dont-use list.
+
+Checks
+------
+
+``flow/ci_checks.tcl`` fails on a constraint pattern that matches nothing, an
+unconstrained endpoint or unclocked register (``check_setup``), a macro that
+is not fixed in R0 or MY inside the core, off the grid or overlapping another,
+a supply pin off its net, a supply grid in pieces, and a macro supply bar that
+no via reaches.
+
+``scripts/check_floorplan.py`` runs under ``openroad -python`` and holds the
+flow's settings and the placed database to the targets: 52% starting
+utilization and a 1.4 aspect, macro places and orientations, the keep-outs,
+pin edges and order, signal layers within M1 to M7 and supply pins on M8 or M9,
+and 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each within its clock
+domain and none ending on a synchronizer's first stage.
+
+Reports
+-------
+
+Each run writes ``build/flow/reports/``: the synthesis statistics, the scan
+chains, slack after global placement and repair, and ``detail_place.txt`` with
+the outline, utilization, cell counts, SLVT share, setup at SS, hold at FF and
+the worst paths. The picture ``build/flow/detail_place.png`` shows macros in
+grey with their pin edge in red, flops in green, logic in blue, buffers in
+yellow and the pins.
