@@ -1,0 +1,18 @@
+# Global placement
+set build $::env(FLOW_BUILD)
+read_db $build/scan.odb
+source flow/libraries.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# report placed timing at the slow corner
+estimate_parasitics -placement
+sta::redirect_file_begin $build/reports/global_place.txt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+sta::redirect_file_end
+
+global_connect
+write_db $build/global_place.odb
+write_verilog $build/global_place.v

@@ -1,0 +1,195 @@
+# Physical flow through placement
+
+FLOW_BUILD  := build/flow
+PYTHON      ?= python3
+PYTHON_EXE  ?= python3
+DESIGN_JSON ?= design.json
+DESIGN_TOP  := ibcref
+THREADS     := 8
+OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
+ASAP7       := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB   := $(ASAP7)/lib/NLDM
+
+# kit views, in every cell flavour
+FLOW_VT     := L R SL
+asap7_libs = $(foreach vt,$(2),\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+MACROS      := fakeram_256x128 fakeregfile_64x64 fakeram7_64x28
+LIBS_MACRO  := $(foreach m,$(MACROS),$(ASAP7_LIB)/$(m).lib)
+LEF_TECH    := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+LEF_CELLS   := $(foreach vt,$(FLOW_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LEF_MACRO   := $(foreach m,$(MACROS),$(ASAP7)/lef/$(m).lef)
+
+# cell flavours of the whole flow
+LIBS_SS     := $(call asap7_libs,SS,$(FLOW_VT)) $(LIBS_MACRO)
+LIBS_FF     := $(call asap7_libs,FF,$(FLOW_VT)) $(LIBS_MACRO)
+CELL_LISTS  := $(FLOW_BUILD)/cells
+
+# synthesis
+SYNTH_VT      := L R
+SYNTH_FLOP_VT := L
+SYNTH_PERIOD  := 1000
+SYNTH_FILES   = $(filter-out rtl/clock_gate.sv,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')) flow/clock_gate.sv
+SYNTH_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) CELL_LISTS=$(CELL_LISTS) \
+  DESIGN_TOP=$(DESIGN_TOP) SYNTH_FILES="$(SYNTH_FILES)" \
+  LIBS_SYNTH="$(call asap7_libs,SS,$(SYNTH_VT))" LIBS_MACRO="$(LIBS_MACRO)" \
+  LIB_FLOPS=$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(SYNTH_FLOP_VT)VT_SS_nldm_220123.lib \
+  SYNTH_PERIOD=$(SYNTH_PERIOD) SYNTH_DRIVER=BUFx2_ASAP7_75t_$(SYNTH_FLOP_VT) SYNTH_LOAD=3.898 \
+  SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_$(SYNTH_FLOP_VT) H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_$(SYNTH_FLOP_VT) L" \
+  SYNTH_BUFFER="BUFx2_ASAP7_75t_$(SYNTH_FLOP_VT) A Y"
+
+$(FLOW_BUILD) $(FLOW_BUILD)/reports:
+	mkdir -p $@
+
+# approved cells, built on every run
+.PHONY: cells
+cells: | $(FLOW_BUILD)
+	@$(PYTHON) scripts/approved_cells.py --out $(CELL_LISTS) | grep -v ": reading"
+
+# content hash of a stage's inputs; rewritten only when it changes
+define stage_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_BUILD)/synth.hash: cells FORCE
+	$(call stage_hash,$(filter-out flow/clock_gate.sv,$(SYNTH_FILES)) flow/clock_gate.sv flow/synth.tcl $(CELL_LISTS)/dont_use.txt,$(SYNTH_ENV))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash
+	@echo "flow: running synth"
+	@env $(SYNTH_ENV) yosys -c flow/synth.tcl -l $(FLOW_BUILD)/synth.log > /dev/null \
+	  || { tail -5 $(FLOW_BUILD)/synth.log; exit 1; }
+
+.PHONY: synth
+synth: $(FLOW_BUILD)/synth.v
+
+# settings shared by the OpenROAD stages
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(ASAP7) \
+  LEF_TECH=$(LEF_TECH) LEF_CELLS="$(LEF_CELLS)" LEF_MACRO="$(LEF_MACRO)" \
+  LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" CELL_LISTS=$(CELL_LISTS) \
+  SDC_FUNC=constraints/ibcref_func.sdc MACRO_KEEPOUT=$(MACRO_KEEPOUT) \
+  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
+MACRO_KEEPOUT := 1.08
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS  := M4-M7
+
+# floorplan
+FLOORPLAN_ENV = CORE_UTILIZATION=52 CORE_ASPECT=1.4 CORE_MARGIN=2.16 \
+  WEST_BAND=34 EAST_BAND=24 EAST_GAP=5 INDEX_GAP=2.16 \
+  PIN_ORDER=constraints/ibcref_pin_order.txt PIN_LAYER_HORIZONTAL=M4 PIN_LAYER_VERTICAL=M5 \
+  PIN_CORNER_KEEPOUT=4
+
+# power grid
+PDN_ENV =
+
+# taps
+TAPS_ENV = TAP_DISTANCE=25 TAP_CELL=TAPCELL_ASAP7_75t_R
+
+# scan
+SCAN_ENV = SCAN_CHAINS=16 SCAN_RECON_CHAINS=1 SCAN_SYNC_FIRST_STAGE=first_stage SCAN_STRIP=10 PLACE_DENSITY=0.60
+
+# global placement
+GLOBAL_PLACE_ENV = PLACE_DENSITY=0.60
+
+# repair
+REPAIR_ENV = SETUP_MARGIN=0 PORT_BUFFER=BUFx4_ASAP7_75t_R
+
+# detailed placement
+DETAIL_PLACE_ENV =
+
+# one OpenROAD stage: name, previous database or netlist, settings, extra inputs
+define openroad_stage
+$(FLOW_BUILD)/$(1).hash: $(2) FORCE
+	$$(call stage_hash,flow/$(1).tcl $(2) $(4),$(FLOW_ENV) $(3))
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
+	@echo "flow: running $(1)"
+	@env $(FLOW_ENV) $(3) $(OPENROAD) -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > /dev/null \
+	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/$(1).log | tail -5; exit 1; }
+.PHONY: $(1)
+$(1): $(FLOW_BUILD)/$(1).odb
+endef
+
+$(eval $(call openroad_stage,floorplan,$(FLOW_BUILD)/synth.v,$(FLOORPLAN_ENV),constraints/ibcref_pin_order.txt))
+$(eval $(call openroad_stage,pdn,$(FLOW_BUILD)/floorplan.odb,$(PDN_ENV)))
+$(eval $(call openroad_stage,taps,$(FLOW_BUILD)/pdn.odb,$(TAPS_ENV)))
+$(eval $(call openroad_stage,scan,$(FLOW_BUILD)/taps.odb,$(SCAN_ENV)))
+$(eval $(call openroad_stage,global_place,$(FLOW_BUILD)/scan.odb,$(GLOBAL_PLACE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+$(eval $(call openroad_stage,repair,$(FLOW_BUILD)/global_place.odb,$(REPAIR_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+$(eval $(call openroad_stage,detail_place,$(FLOW_BUILD)/repair.odb,$(DETAIL_PLACE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+
+.PHONY: place
+place: detail_place
+
+# layout picture and report excerpt of a stage
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl flow/picture.py
+	@echo "flow: picture of $*"
+	@env FLOW_BUILD=$(FLOW_BUILD) PICTURE_STAGE=$* $(OPENROAD) -log $(FLOW_BUILD)/picture_$*.log flow/picture.tcl > /dev/null
+	@$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$*.shapes $@
+
+# banned cells in every netlist present, from synthesis on
+FLOW_STAGES := synth floorplan pdn taps scan global_place repair detail_place
+CHECK_CELLS = $(PYTHON) scripts/check_cells.py --lists $(CELL_LISTS) $(foreach m,$(MACROS),--macro $(m))
+
+.PHONY: check-cells
+check-cells: cells
+	@test -f $(FLOW_BUILD)/synth.v || { echo "check_cells: no synthesized netlist in $(FLOW_BUILD)"; exit 1; }
+	$(CHECK_CELLS) $(wildcard $(foreach s,$(FLOW_STAGES),$(FLOW_BUILD)/$(s).v))
+
+# the check fails on a planted NAND2xp5 and reports FILLERxp5 apart
+.PHONY: check-cells-selftest
+check-cells-selftest: cells
+	@echo "check_cells selftest: planted banned cell"
+	@$(CHECK_CELLS) tests/cases/cells_planted.v > $(FLOW_BUILD)/cells_planted.out; test $$? -eq 1
+	@grep -q "BANNED NAND2xp5_ASAP7_75t_R" $(FLOW_BUILD)/cells_planted.out
+	@! grep -q "BANNED FILLERxp5" $(FLOW_BUILD)/cells_planted.out
+	@echo "check_cells selftest: clean netlist with a filler"
+	@$(CHECK_CELLS) tests/cases/cells_clean.v > $(FLOW_BUILD)/cells_clean.out
+	@grep -q "physical-only FILLERxp5_ASAP7_75t_R" $(FLOW_BUILD)/cells_clean.out
+	@echo "check_cells selftest: PASS"
+
+# floorplan and scan targets on a placed database
+CHECK_PLACED ?= $(FLOW_BUILD)/detail_place.odb
+CHECK_FLOORPLAN = env $(FLOW_ENV) $(FLOORPLAN_ENV) $(SCAN_ENV) \
+  openroad -python -no_init -no_splash -exit scripts/check_floorplan.py
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW_BUILD)/floorplan.odb --placed $(CHECK_PLACED) \
+	  --pin-order constraints/ibcref_pin_order.txt
+
+# the check fails on a pin order with a ref_ pin on the west edge and on a rotated macro
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	@echo "check_floorplan selftest: ref_ pin on the west edge"
+	@$(CHECK_FLOORPLAN) --floorplan $(FLOW_BUILD)/floorplan.odb --placed $(CHECK_PLACED) \
+	  --pin-order tests/cases/floorplan_west_ref.txt > $(FLOW_BUILD)/floorplan_west_ref.out; test $$? -eq 1
+	@grep -q "FAIL pin order puts ref_data\[0\] on the west edge" $(FLOW_BUILD)/floorplan_west_ref.out
+	@echo "check_floorplan selftest: rotated pool macro"
+	@env FLOW_BUILD=$(FLOW_BUILD) CHECK_PLACED=$(CHECK_PLACED) $(OPENROAD) tests/cases/floorplan_rotated_macro.tcl > /dev/null
+	@$(CHECK_FLOORPLAN) --floorplan $(FLOW_BUILD)/floorplan.odb --placed $(FLOW_BUILD)/floorplan_rotated_macro.odb \
+	  --pin-order constraints/ibcref_pin_order.txt > $(FLOW_BUILD)/floorplan_rotated_macro.out; test $$? -eq 1
+	@grep -q "FAIL macro .* is fixed in R180" $(FLOW_BUILD)/floorplan_rotated_macro.out
+	@echo "check_floorplan selftest: PASS"
+
+# CI: synthesis to global placement, its checks and the early sign-off
+.PHONY: ci-flow
+ci-flow: global_place
+	@echo "flow: CI checks on global_place"
+	@env $(FLOW_ENV) CHECK_STAGE=global_place $(OPENROAD) -log $(FLOW_BUILD)/ci_checks.log flow/ci_checks.tcl > /dev/null \
+	  || { grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log; exit 1; }
+	@grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log
+	$(MAKE) --no-print-directory check-cells check-floorplan CHECK_PLACED=$(FLOW_BUILD)/global_place.odb
+	signoff run signoff/ibcref.toml --early $(FLOW_BUILD)/global_place.odb --out $(FLOW_BUILD)/signoff
+
+# placement run with its reports and picture
+.PHONY: flow-place
+flow-place: detail_place $(FLOW_BUILD)/detail_place.png check-cells
+	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_BUILD)/detail_place.odb

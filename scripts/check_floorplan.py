@@ -1,0 +1,316 @@
+# Floorplan and scan targets
+# Run under openroad -python, which provides odb.
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+# targets from the requirements and the plan
+UTILIZATION_PCT = 52.0
+ASPECT = 1.4
+SCAN_CHAINS = 16
+MACRO_ORIENTATIONS = {"R0", "MY"}
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_PIN_LAYERS = {"M8", "M9"}
+EDGE_OF_PREFIX = [
+    ("rc_", "west"), ("req_", "west"), ("res_", "west"), ("clk_", "west"), ("rst_", "west"),
+    ("pal_", "east"), ("ref_", "east"), ("scan_", "south"),
+]
+CHAIN_CLOCK = {chain: "clk_core" for chain in range(15)} | {15: "clk_recon"}
+
+failures = []
+
+
+def check(condition, message):
+    print(("check_floorplan: ok   " if condition else "check_floorplan: FAIL ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def setting(name):
+    if name not in os.environ:
+        sys.exit(f"check_floorplan: setting {name} is not given")
+    return os.environ[name]
+
+
+def load(path):
+    if not os.path.exists(path):
+        sys.exit(f"check_floorplan: missing database {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return block, block.getDbUnitsPerMicron()
+
+
+def read_pin_order(path):
+    order = []
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if len(words) != 2 or words[0] not in ("west", "east", "south", "north"):
+            sys.exit(f"check_floorplan: {path}:{number}: cannot parse '{line}'")
+        edge, port = words
+        bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", port)
+        if bus:
+            first, last = int(bus.group(2)), int(bus.group(3))
+            step = 1 if first <= last else -1
+            order += [(edge, f"{bus.group(1)}[{bit}]") for bit in range(first, last + step, step)]
+        else:
+            order.append((edge, port))
+    return order
+
+
+def layer_range(text):
+    low, high = text.split("-")
+    return SIGNAL_LAYERS.index(low) if low in SIGNAL_LAYERS else -1, \
+        SIGNAL_LAYERS.index(high) if high in SIGNAL_LAYERS else len(SIGNAL_LAYERS)
+
+
+def area(box, dbu):
+    return box.dx() * box.dy() / dbu / dbu
+
+
+def check_settings():
+    print("check_floorplan: flow settings")
+    check(float(setting("CORE_UTILIZATION")) == UTILIZATION_PCT,
+          f"starting utilization setting {setting('CORE_UTILIZATION')}% is {UTILIZATION_PCT}%")
+    check(float(setting("CORE_ASPECT")) == ASPECT, f"aspect setting {setting('CORE_ASPECT')} is {ASPECT}")
+    for name in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
+        low, high = layer_range(setting(name))
+        check(low >= 0 and high < len(SIGNAL_LAYERS) and low <= high,
+              f"{name} {setting(name)} lies within M1 to M7")
+    check(int(setting("SCAN_CHAINS")) == SCAN_CHAINS, f"{setting('SCAN_CHAINS')} scan chains set, {SCAN_CHAINS} wanted")
+    recon = [c for c, clock in CHAIN_CLOCK.items() if clock == "clk_recon"]
+    check(int(setting("SCAN_RECON_CHAINS")) == len(recon),
+          f"{setting('SCAN_RECON_CHAINS')} reconstruction chains set, as the shift constraints expect")
+
+
+def check_pin_order(order):
+    print("check_floorplan: pin order file")
+    for edge, port in order:
+        wanted = next((e for prefix, e in EDGE_OF_PREFIX if port.startswith(prefix)), None)
+        if wanted != edge:
+            check(False, f"pin order puts {port} on the {edge} edge, not the {wanted}")
+    east = [port for edge, port in order if edge == "east"]
+    palette = [i for i, port in enumerate(east) if port.startswith("pal_")]
+    check(palette == list(range(len(palette))), "pal_ pins lead the east edge at its north-east corner")
+    reference = [port for port in east if port.startswith("ref_data[")]
+    check(reference == [f"ref_data[{bit}]" for bit in range(len(reference))], "ref_data pins run in sample order")
+
+
+def check_floorplan_area(path):
+    block, dbu = load(path)
+    print(f"check_floorplan: starting floorplan {path}")
+    cells = macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        size = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macros += size
+        else:
+            cells += size
+    core = block.getCoreArea()
+    utilization = 100.0 * (cells + macros) / area(core, dbu)
+    check(abs(utilization - UTILIZATION_PCT) <= 1.0,
+          f"starting utilization {utilization:.1f}% within 1 point of {UTILIZATION_PCT}%")
+    aspect = core.dy() / core.dx()
+    check(abs(aspect - ASPECT) <= 0.02, f"core aspect {aspect:.3f} within 0.02 of {ASPECT}")
+
+
+def clock_port(iterm):
+    net = iterm.getNet()
+    while net is not None:
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        name = inst.getMaster().getName()
+        pin = "CLK" if name.startswith("ICG") else "A" if re.match(r"(BUF|INV|CKINV)", name) else None
+        if pin is None:
+            return None
+        net = inst.findITerm(pin).getNet()
+    return None
+
+
+def check_placed(path, order):
+    block, dbu = load(path)
+    print(f"check_floorplan: placed design {path}")
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    keepout = float(setting("MACRO_KEEPOUT")) * dbu
+
+    # utilization
+    used = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()) / dbu / dbu
+    utilization = 100.0 * used / area(core, dbu)
+    print(f"check_floorplan: placed utilization {utilization:.1f}% (cells, taps and macros over the core)")
+    check(utilization <= 75.0, f"placed utilization {utilization:.1f}% leaves room for the clock tree and hold buffers")
+
+    # macros
+    macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+    check(len(macros) == 13, f"{len(macros)} macros placed, 13 wanted")
+    for inst in macros:
+        box = inst.getBBox().getBox()
+        name = inst.getName()
+        check(inst.getOrient() in MACRO_ORIENTATIONS and inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+              f"macro {name} is fixed in {inst.getOrient()}")
+        check(core.contains(box), f"macro {name} lies inside the core")
+        for other in macros:
+            if other is not inst and other.getName() > name:
+                if box.overlaps(other.getBBox().getBox()) and \
+                        box.intersect(other.getBBox().getBox()).area() > 0:
+                    check(False, f"macros {name} and {other.getName()} overlap")
+    top = core.yMax()
+    for inst in macros:
+        master = inst.getMaster().getName()
+        box = inst.getBBox().getBox()
+        if master == "fakeram_256x128":
+            stacked = [o for o in macros if o.getMaster().getName() == master and o.getLocation()[0] == inst.getLocation()[0]]
+            if box.yMax() == max(o.getBBox().getBox().yMax() for o in stacked):
+                check(top - box.yMax() < 0.05 * dbu, f"pool column of {inst.getName()} is flush with the north edge")
+            check(inst.getOrient() == "R0", f"pool macro {inst.getName()} has its pins facing its west channel")
+        elif master == "fakeregfile_64x64":
+            check(box.yMin() >= (core.yMin() + core.yMax()) / 2 and box.xMax() <= core.xMin() + float(setting("WEST_BAND")) * dbu + 1,
+                  f"index macro {inst.getName()} lies in the north half of the west band")
+            check(inst.getOrient() == "R0", f"index macro {inst.getName()} has its pins facing west")
+        elif master == "fakeram7_64x28":
+            check(top - box.yMax() < 0.05 * dbu and core.xMax() - box.xMax() <= (float(setting("EAST_GAP")) + 0.1) * dbu,
+                  f"palette macro {inst.getName()} sits at the north-east corner")
+
+    # keep-outs
+    intruders = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        cell = inst.getBBox().getBox()
+        for macro in macros:
+            box = macro.getBBox().getBox()
+            halo = odb.Rect(box.xMin() - keepout + 1, box.yMin() - keepout + 1, box.xMax() + keepout - 1, box.yMax() + keepout - 1)
+            if cell.xMax() > halo.xMin() and cell.xMin() < halo.xMax() and cell.yMax() > halo.yMin() and cell.yMin() < halo.yMax():
+                intruders += 1
+                break
+    check(intruders == 0, f"{intruders} cells inside the {setting('MACRO_KEEPOUT')} um macro keep-outs")
+
+    # pin sides and order
+    position = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            for pin in bterm.getBPins():
+                for box in pin.getBoxes():
+                    check(box.getTechLayer().getName() in SUPPLY_PIN_LAYERS,
+                          f"supply pin {bterm.getName()} on {box.getTechLayer().getName()}")
+            continue
+        pins = bterm.getBPins()
+        if not pins:
+            check(False, f"port {bterm.getName()} has no pin")
+            continue
+        box = pins[0].getBoxes()[0]
+        layer = box.getTechLayer().getName()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        edge = "west" if box.xMin() <= die.xMin() else "east" if box.xMax() >= die.xMax() else \
+            "south" if box.yMin() <= die.yMin() else "north" if box.yMax() >= die.yMax() else "inside"
+        position[bterm.getName()] = (edge, x, y)
+        if layer not in SIGNAL_LAYERS:
+            check(False, f"pin {bterm.getName()} on {layer}, above the signal layers")
+    wrong = [port for edge, port in order if position.get(port, ("missing",))[0] != edge]
+    check(not wrong, f"every port on its edge as the pin order gives ({len(wrong)} not)")
+    for edge in ("west", "east", "south"):
+        ports = [port for e, port in order if e == edge and port in position]
+        along = [(-position[p][2] if edge != "south" else position[p][1]) for p in ports]
+        check(all(a < b for a, b in zip(along, along[1:])), f"{edge} pins follow the pin order")
+    check(len(position) == len(order), f"{len(position)} signal ports, {len(order)} in the pin order")
+
+    # scan chains
+    scan_enable = block.findBTerm("scan_en").getNet()
+    flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDF")]
+    plain = [i.getName() for i in block.getInsts() if re.match(r"(DFF|ASYNC|DHL|DLL)", i.getMaster().getName())]
+    check(not plain, f"{len(plain)} flops or latches without scan")
+
+    def enable_root(net):
+        while net is not None and net != scan_enable:
+            drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+            if len(drivers) != 1 or not re.match(r"(BUF|HB)", drivers[0].getInst().getMaster().getName()):
+                return None
+            net = drivers[0].getInst().findITerm("A").getNet()
+        return net
+
+    off = [f.getName() for f in flops if enable_root(f.findITerm("SE").getNet()) != scan_enable]
+    check(not off, f"every scan flop's SE on scan_en ({len(off)} not)")
+    gates = [i for i in block.getInsts() if i.getMaster().getName().startswith("ICG")]
+    off = [g.getName() for g in gates if enable_root(g.findITerm("SE").getNet()) != scan_enable]
+    check(not off, f"every clock gate's SE on scan_en ({len(off)} of {len(gates)} not)")
+
+    first_stage = re.compile(setting("SCAN_SYNC_FIRST_STAGE"))
+    seen = set()
+    for chain in range(SCAN_CHAINS):
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        members = []
+        while True:
+            loads = [i for i in net.getITerms() if i.isInputSignal()]
+            nxt = [i.getInst() for i in loads if i.getMTerm().getName() == "SI"]
+            if not nxt:
+                # follow buffers that repair put on the chain
+                buffers = [i.getInst() for i in loads if re.match(r"(BUF|HB)", i.getInst().getMaster().getName())]
+                if len(buffers) == 1 and not [b for b in net.getBTerms() if b.getName().startswith("scan_out")]:
+                    net = buffers[0].findITerm("Y").getNet()
+                    continue
+                break
+            if len(nxt) != 1:
+                check(False, f"chain {chain} forks after {len(members)} flops")
+                break
+            members.append(nxt[0])
+            net = nxt[0].findITerm("QN").getNet()
+        ends = [b.getName() for b in net.getBTerms()] if net else []
+        if not ends:
+            # an output buffer may sit between the last flop and the port
+            loads = [i.getInst() for i in net.getITerms() if i.isInputSignal() and re.match(r"(BUF|HB)", i.getInst().getMaster().getName())]
+            for buffer in loads:
+                ends += [b.getName() for b in buffer.findITerm("Y").getNet().getBTerms()]
+        check(f"scan_out[{chain}]" in ends, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {len(members)} flops")
+        clocks = {clock_port(m.findITerm("CLK")) for m in members}
+        check(clocks == {CHAIN_CLOCK[chain]}, f"chain {chain} stays in {CHAIN_CLOCK[chain]} ({', '.join(sorted(map(str, clocks)))})")
+        if members:
+            check(not first_stage.search(members[-1].getName()), f"chain {chain} does not end on a synchronizer's first stage")
+        seen.update(m.getName() for m in members)
+    missing = len(flops) - len(seen)
+    check(missing == 0, f"every scan flop on a chain ({missing} not)")
+
+    # supply grid
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        layers = set()
+        if net is not None:
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    if not wire.isVia():
+                        layers.add(wire.getTechLayer().getName())
+        check({"M8", "M9"} <= layers, f"{net_name} mesh on M8 and M9 ({', '.join(sorted(layers))})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the floorplan and scan to their targets")
+    parser.add_argument("--floorplan", required=True, help="database straight after the floorplan stage")
+    parser.add_argument("--placed", required=True, help="placed database")
+    parser.add_argument("--pin-order", required=True)
+    args = parser.parse_args()
+
+    order = read_pin_order(args.pin_order)
+    check_settings()
+    check_pin_order(order)
+    check_floorplan_area(args.floorplan)
+    check_placed(args.placed, order)
+
+    if failures:
+        print(f"check_floorplan: FAIL, {len(failures)} checks failed")
+        sys.exit(1)
+    print("check_floorplan: PASS")
+
+
+if __name__ == "__main__":
+    main()
