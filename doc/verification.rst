@@ -86,7 +86,14 @@ Run             What it checks
 ``align``       All 64 alignments inside a CTU, across four CTUs, at the right
                 and bottom picture edges and across a CTU row boundary, random
                 positions inside and outside the picture, the last tile column
-                and row of a picture 128 CTUs wide, and a one-CTU picture
+                and row of a picture 128 CTUs wide, and a one-CTU picture.
+                Blocks across the right, bottom and corner border of every
+                resident CTU at every tile row, repeated while a 7x5 and a
+                9x17 picture stream. In the 9x17 picture every CTU row modulo
+                16 lies above a border and the CTU below takes all 16 slots.
+                Data fetches of mixed tile sizes with a new y offset each,
+                with error fetches between them and idle gaps of 0 to 23
+                cycles
 ``hazard``      Fetches of the newest CTU ahead of its tiles wait for the
                 write. Blocks of written tiles beside unwritten ones are
                 accepted (review case R1). A fetch into the CTU after the
@@ -94,7 +101,15 @@ Run             What it checks
                 one and for a tile never written
 ``eviction``    Slot reuse in a picture of 24 CTUs, ring capacity with 7-line
                 tiles in one bank while fetches hammer the oldest CTU, and
-                incompressible CTUs shrinking the window
+                incompressible CTUs shrinking the window. A 5x8 picture of
+                incompressible, sparse flat and 3-line CTUs in turn, with
+                different tile masks in the CTUs that share a slot. After
+                every CTU and an idle stretch of 150 to 300 cycles, every tile
+                of the oldest CTU and of the one before the newest is fetched
+                on its own, along with CTUs up to 16 before the oldest and
+                blocks across the oldest CTU's left and top border. The ring
+                moves the oldest CTU past row 4 (CTU 25 or later), and
+                ``res_oldest`` is checked at every eviction
 ``picture``     Picture starts with a size out of range are discarded, a fetch
                 of the next picture waits for its start, 15- and 21-CTU
                 pictures (slots from 0 again), a leftover request of the old

@@ -1297,6 +1297,41 @@ module ibcref_tb;
       requests.push_back(request);
     endfunction
 
+    // queue a fetch with the settled model's outcome, unless it would wait
+    function void fetch_settled(int x, int y);
+      int kind;
+      kind = outcome(steps.size() - 1, x, y, stim_number);
+      if (kind != OUT_WAIT) fetch(x, y, kind);
+    endfunction
+
+    // fetch every tile of one CTU on its own
+    function void fetch_ctu_tiles(int ctu);
+      int width;
+      width = steps[steps.size() - 1].width;
+      if (ctu < 0) return;
+      for (int tile = 0; tile < 64; tile++)
+        fetch_settled(64 * (ctu % width) + 8 * (tile % 8), 64 * (ctu / width) + 8 * (tile / 8));
+    endfunction
+
+    // fetch blocks across the right and bottom border of every resident CTU, at every tile row
+    function void fetch_ctu_borders();
+      step_t s;
+      int left;
+      int top;
+      s = steps[steps.size() - 1];
+      if (!s.valid) return;
+      for (int ctu = s.oldest; ctu <= s.newest; ctu++) begin
+        left = 64 * (ctu % s.width);
+        top = 64 * (ctu / s.width);
+        for (int row = 0; row < 8; row++) begin
+          fetch_settled(left + 57 + random_below(7), top + 8 * row + random_below(8));
+          fetch_settled(left + 56, top + 8 * row + 1 + random_below(7));
+        end
+        fetch_settled(left + 8 * random_below(8) + random_below(8), top + 57 + random_below(7));
+        fetch_settled(left + 57 + random_below(7), top + 57 + random_below(7));
+      end
+    endfunction
+
     task wait_core(int count);
       repeat (count) @(negedge clk_core);
     endtask
@@ -1427,6 +1462,8 @@ module ibcref_tb;
     endtask
 
     task run_align();
+      int width;
+      int height;
       power_up();
       stim_profile = TWO_LINES;
       send_picture(4, 3, 1);
@@ -1491,6 +1528,45 @@ module ibcref_tb;
         end
       wait_fetches();
       report("one CTU");
+
+      // The 9x17 picture puts every CTU row modulo 16 above a border, wrap included, with the
+      // slot below taking every value. Only the tiles along the CTU borders are sent to save time.
+      stim_profile = FLAT;
+      for (int shape = 0; shape < 2; shape++) begin
+        width = (shape == 0) ? 7 : 9;
+        height = (shape == 0) ? 5 : 17;
+        note($sformatf("blocks across CTU borders at every slot, picture of %0dx%0d CTUs", width, height));
+        send_picture(width, height, shape);
+        for (int ctu = 0; ctu < width * height; ctu++) begin
+          send_ctu(ctu % width, ctu / width, (shape == 0) ? '1 : 64'hff81_8181_8181_81ff);
+          if (ctu >= 6 && (ctu % ((shape == 0) ? 4 : 6) == 2 || ctu == width * height - 1)) begin
+            wait_stream();
+            fetch_ctu_borders();
+            wait_fetches();
+          end
+        end
+      end
+      report("CTU borders");
+
+      note("crop offsets: data and error fetches back to back and after idle gaps");
+      stim_profile = MIXED;
+      send_picture(3, 2, 2);
+      for (int ctu = 0; ctu < 6; ctu++) send_ctu(ctu % 3, ctu / 3, '1);
+      wait_stream();
+      for (int k = 0; k < 240; k++) begin
+        fetch(random_below(185), 8 * random_below(15) + (5 * k) % 8, OUT_DATA);
+        case (random_below(3))
+          0: fetch_picture(random_below(185), 8 * random_below(16) + (5 * k + 3) % 8, stim_number + 2, OUT_ERROR);
+          1: fetch(200 + random_below(100), 8 * random_below(16) + (5 * k + 6) % 8, OUT_ERROR);
+          default: ;
+        endcase
+        if (k % 3 == 2) begin
+          wait_accepted(200, "a fetch of the crop offset case");
+          wait_core(random_below(24));
+        end
+      end
+      wait_fetches();
+      report("crop offsets");
     endtask
 
     task run_hazard();
@@ -1610,6 +1686,41 @@ module ibcref_tb;
       s = steps[pos_lo];
       note($sformatf("window CTU %0d to %0d", s.oldest, s.newest));
       report("eviction");
+
+      note("ring capacity with CTUs of very different sizes, picture of 5x8 CTUs");
+      send_picture(5, 8, 1);
+      for (int ctu = 0; ctu < 40; ctu++) begin
+        case (ctu % 3)
+          0: begin
+            stim_profile = INCOMPRESSIBLE;
+            send_ctu(ctu % 5, ctu / 5, '1);
+          end
+          1: begin
+            stim_profile = FLAT;
+            send_ctu(ctu % 5, ctu / 5, {random_word(), random_word()} & {random_word(), random_word()});
+          end
+          default: begin
+            stim_profile = THREE_LINES;
+            send_ctu(ctu % 5, ctu / 5, {random_word(), random_word()} | {random_word(), random_word()});
+          end
+        endcase
+        wait_stream();
+
+        // let index entries sit through an idle stretch before they are read
+        wait_core(150 + random_below(150));
+        s = steps[steps.size() - 1];
+        if (s.newest > s.oldest) fetch_ctu_tiles(s.newest - 1);
+        fetch_ctu_tiles(s.oldest);
+        for (int back = 1; back <= s.oldest && back <= 16; back += (back < 6) ? 1 : 5)
+          fetch_settled(64 * ((s.oldest - back) % 5) + 8 * random_below(8), 64 * ((s.oldest - back) / 5) + 8 * random_below(8));
+        if (s.oldest % 5 > 0) fetch_settled(64 * (s.oldest % 5) - 4, 64 * (s.oldest / 5) + 8 * random_below(8));
+        if (s.oldest >= 5) fetch_settled(64 * (s.oldest % 5) + 4, 64 * (s.oldest / 5) - 4);
+        if (ctu % 5 == 4) fetch_ctu_borders();
+        wait_fetches();
+        if (ctu % 8 == 7) note($sformatf("window CTU %0d to %0d", s.oldest, s.newest));
+      end
+      if (steps[steps.size() - 1].oldest < 25) fail("ring capacity did not move the oldest CTU past row 4");
+      report("mixed sizes");
     endtask
 
     task run_picture();
@@ -2106,7 +2217,9 @@ module ibcref_tb;
       random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
       void'(random_word());
       recon_phase = 0.113 + 0.079 * (seed % 13);
-      time_limit_ns = (test_name == "workload") ? 60000.0 : 40000.0;
+      time_limit_ns = 40000.0;
+      if (test_name == "workload" || test_name == "eviction") time_limit_ns = 150000.0;
+      if (test_name == "align") time_limit_ns = 300000.0;
       started = 1;
       $display("run %s: seed %0d, clk_core %0.3f ns, clk_recon %0.3f ns from %0.3f ns, L = %0d", test_name, seed, core_period,
                RECON_NS, recon_phase, LATENCY);
