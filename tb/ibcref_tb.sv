@@ -1625,6 +1625,24 @@ module ibcref_tb;
       fetch(140, 12, OUT_ERROR);
       fetch(136, 8, OUT_DATA);
       wait_fetches();
+
+      // the slot of the CTU after the newest still holds CTU 1's entries
+      note("a fetch into the CTU after the newest whose slot holds an older CTU");
+      stim_profile = FLAT;
+      send_picture(6, 4, 3);
+      for (int ctu = 0; ctu < 17; ctu++) begin
+        send_ctu(ctu % 6, ctu / 6, 64'h0f0f);
+        wait_queue_below(48);
+      end
+      wait_stream();
+      fetch(5 * 64 + 2, 2 * 64 + 2, OUT_DATA);
+      expect_pending(50, "a fetch into the CTU after the newest over the slot of CTU 1");
+      send_tile(40, 16);
+      send_tile(41, 16);
+      send_tile(40, 17);
+      send_tile(41, 17);
+      wait_fetches();
+      wait_stream();
       report("hazards");
     endtask
 
