@@ -164,7 +164,8 @@ protocol models that ``make model`` runs.
      - Every tile of the CTU after the newest waits whatever its entry says,
        and the newest CTU advances only once the slot's cleared index words can
        be read.
-     - *hazard*, *eviction* (slot reuse under random fetches), message model
+     - *hazard* (a fetch into CTU 17 while slot 1 still holds CTU 1's
+       entries), *eviction* (slot reuse under random fetches), message model
    * - S4
      - high
      - A tile cut short by a reconstruction reset and sent again from its first
