@@ -151,3 +151,30 @@ What the ports cannot show
   clear) is judged only through the port bounds and the beats that follow.
 - The bench starts from a random state only in the gate-level runs. In RTL
   runs the resets fall at seeded points of live traffic instead.
+
+Mutants
+-------
+
+``signoff run signoff/ibcref.toml --only mutants`` draws 30 mutants over all
+modules and 20 more in control logic. In the run on commit ``a0cf49a`` (bench
+with the border sweep, the mixed-size ring and the crop offset cases) every
+other mutant was caught, and two survived:
+
+============================================= ================================
+Survivor                                      Why no port shows it
+============================================= ================================
+Bank 1's index write enable stuck at 1 at the The write address, data and mask
+macro (``sram_index``)                        registers hold the last write,
+                                              so the macro writes the same
+                                              word again, which changes no
+                                              entry. No test is known that
+                                              reaches it from the ports.
+The condition that loads the crop's pending   The offset that it loads is held
+y offset stuck at 1 (``crop``)                by the fetch pipeline until the
+                                              next fetch, so loading it every
+                                              cycle gives the same value. No
+                                              test is known that reaches it.
+============================================= ================================
+
+Both are within the bars of the check (26 of 30 and 14 of 20), and both stay
+listed until a test or a proof settles them.
