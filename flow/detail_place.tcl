@@ -66,10 +66,15 @@ report_worst_slack -max >> $build/reports/detail_place.txt
 report_tns -max >> $build/reports/detail_place.txt
 report_worst_slack -min >> $build/reports/detail_place.txt
 report_tns -min >> $build/reports/detail_place.txt
+set report [open $build/reports/detail_place.txt a]
+puts $report "setup violations [sta::endpoint_violation_count max]"
+puts $report "hold violations [sta::endpoint_violation_count min]"
+puts $report "slew and capacitance violations [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+close $report
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew capacitance fanout} \
   -format full_clock_expanded >> $build/reports/detail_place.txt
 report_checks -path_delay min -scenes ff -group_path_count 3 >> $build/reports/detail_place.txt
-report_check_types -max_slew -max_capacitance -max_fanout >> $build/reports/detail_place.txt
+report_check_types -max_slew -max_capacitance >> $build/reports/detail_place.txt
 
 write_db $build/detail_place.odb
 write_verilog $build/detail_place.v

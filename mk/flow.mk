@@ -100,7 +100,7 @@ SCAN_ENV = SCAN_CHAINS=16 SCAN_RECON_CHAINS=1 SCAN_SYNC_FIRST_STAGE=first_stage 
 GLOBAL_PLACE_ENV = PLACE_DENSITY=0.60
 
 # repair
-REPAIR_ENV = SETUP_MARGIN=0 PORT_BUFFER=BUFx4_ASAP7_75t_R
+REPAIR_ENV = SETUP_MARGIN=0
 
 # detailed placement
 DETAIL_PLACE_ENV =
@@ -179,6 +179,15 @@ check-floorplan-selftest:
 	@grep -q "FAIL macro .* is fixed in R180" $(FLOW_BUILD)/floorplan_rotated_macro.out
 	@echo "check_floorplan selftest: PASS"
 
+# the CI checks fail on a rotated macro
+.PHONY: ci-checks-selftest
+ci-checks-selftest:
+	@echo "ci_checks selftest: rotated pool macro"
+	@env FLOW_BUILD=$(FLOW_BUILD) CHECK_PLACED=$(FLOW_BUILD)/global_place.odb $(OPENROAD) tests/cases/floorplan_rotated_macro.tcl > /dev/null
+	@env $(FLOW_ENV) CHECK_STAGE=floorplan_rotated_macro $(OPENROAD) -log $(FLOW_BUILD)/ci_checks_selftest.log flow/ci_checks.tcl > /dev/null; test $$? -ne 0
+	@grep -q "ci_checks: FAIL macro .* is in R180" $(FLOW_BUILD)/ci_checks_selftest.log
+	@echo "ci_checks selftest: PASS"
+
 # CI: synthesis to global placement, its checks and the early sign-off
 .PHONY: ci-flow
 ci-flow: global_place
@@ -187,7 +196,7 @@ ci-flow: global_place
 	  || { grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log; exit 1; }
 	@grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log
 	$(MAKE) --no-print-directory check-cells check-floorplan CHECK_PLACED=$(FLOW_BUILD)/global_place.odb
-	signoff run signoff/ibcref.toml --early $(FLOW_BUILD)/global_place.odb --out $(FLOW_BUILD)/signoff
+	signoff run signoff/ibcref.toml --early $(FLOW_BUILD)/global_place.odb --out $(FLOW_BUILD)/signoff -j $(THREADS)
 
 # placement run with its reports and picture
 .PHONY: flow-place

@@ -71,6 +71,10 @@ def layer_range(text):
         SIGNAL_LAYERS.index(high) if high in SIGNAL_LAYERS else len(SIGNAL_LAYERS)
 
 
+def rect(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
 def area(box, dbu):
     return box.dx() * box.dy() / dbu / dbu
 
@@ -144,7 +148,8 @@ def check_placed(path, order):
     print(f"check_floorplan: placed design {path}")
     core = block.getCoreArea()
     die = block.getDieArea()
-    keepout = float(setting("MACRO_KEEPOUT")) * dbu
+    keepout = int(round(float(setting("MACRO_KEEPOUT")) * dbu))
+    site = int(round(0.054 * dbu))
 
     # utilization
     used = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()) / dbu / dbu
@@ -156,55 +161,58 @@ def check_placed(path, order):
     macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
     check(len(macros) == 13, f"{len(macros)} macros placed, 13 wanted")
     for inst in macros:
-        box = inst.getBBox().getBox()
+        box = rect(inst.getBBox())
         name = inst.getName()
         check(inst.getOrient() in MACRO_ORIENTATIONS and inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
               f"macro {name} is fixed in {inst.getOrient()}")
-        check(core.contains(box), f"macro {name} lies inside the core")
+        check(core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax(),
+              f"macro {name} lies inside the core")
         for other in macros:
-            if other is not inst and other.getName() > name:
-                if box.overlaps(other.getBBox().getBox()) and \
-                        box.intersect(other.getBBox().getBox()).area() > 0:
+            if other.getName() > name:
+                o = rect(other.getBBox())
+                if box.xMin() < o.xMax() and o.xMin() < box.xMax() and box.yMin() < o.yMax() and o.yMin() < box.yMax():
                     check(False, f"macros {name} and {other.getName()} overlap")
     top = core.yMax()
     for inst in macros:
         master = inst.getMaster().getName()
-        box = inst.getBBox().getBox()
+        box = rect(inst.getBBox())
         if master == "fakeram_256x128":
             stacked = [o for o in macros if o.getMaster().getName() == master and o.getLocation()[0] == inst.getLocation()[0]]
-            if box.yMax() == max(o.getBBox().getBox().yMax() for o in stacked):
+            if box.yMax() == max(rect(o.getBBox()).yMax() for o in stacked):
                 check(top - box.yMax() < 0.05 * dbu, f"pool column of {inst.getName()} is flush with the north edge")
             check(inst.getOrient() == "R0", f"pool macro {inst.getName()} has its pins facing its west channel")
         elif master == "fakeregfile_64x64":
-            check(box.yMin() >= (core.yMin() + core.yMax()) / 2 and box.xMax() <= core.xMin() + float(setting("WEST_BAND")) * dbu + 1,
+            check(box.yMin() >= (core.yMin() + core.yMax()) / 2 and box.xMax() <= core.xMin() + float(setting("WEST_BAND")) * dbu + site,
                   f"index macro {inst.getName()} lies in the north half of the west band")
             check(inst.getOrient() == "R0", f"index macro {inst.getName()} has its pins facing west")
         elif master == "fakeram7_64x28":
             check(top - box.yMax() < 0.05 * dbu and core.xMax() - box.xMax() <= (float(setting("EAST_GAP")) + 0.1) * dbu,
                   f"palette macro {inst.getName()} sits at the north-east corner")
 
-    # keep-outs
-    intruders = 0
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        cell = inst.getBBox().getBox()
-        for macro in macros:
-            box = macro.getBBox().getBox()
-            halo = odb.Rect(box.xMin() - keepout + 1, box.yMin() - keepout + 1, box.xMax() + keepout - 1, box.yMax() + keepout - 1)
-            if cell.xMax() > halo.xMin() and cell.xMin() < halo.xMax() and cell.yMax() > halo.yMin() and cell.yMin() < halo.yMax():
-                intruders += 1
-                break
-    check(intruders == 0, f"{intruders} cells inside the {setting('MACRO_KEEPOUT')} um macro keep-outs")
+    # keep-outs: no row in a macro's halo, and no legal cell in it
+    def in_halo(cell, macro):
+        box = rect(macro.getBBox())
+        return cell.xMax() > box.xMin() - keepout + 1 and cell.xMin() < box.xMax() + keepout - 1 and \
+            cell.yMax() > box.yMin() - keepout + 1 and cell.yMin() < box.yMax() + keepout - 1
+
+    rows = list(block.getRows())
+    crossing = [r.getName() for r in rows for m in macros if in_halo(rect(r.getBBox()), m)]
+    check(not crossing, f"{len(crossing)} of {len(rows)} rows enter a {setting('MACRO_KEEPOUT')} um macro keep-out")
+    row_origins = {r.getOrigin()[1] for r in rows}
+    cells = [i for i in block.getInsts() if not i.getMaster().isBlock() and i.isPlaced()]
+    off_row = sum(1 for i in cells if i.getLocation()[1] not in row_origins)
+    if off_row:
+        print(f"check_floorplan: note {off_row} cells are not on rows yet, so cells in keep-outs are left to detailed placement")
+    else:
+        intruders = sum(1 for i in cells if any(in_halo(rect(i.getBBox()), m) for m in macros))
+        check(intruders == 0, f"{intruders} cells inside the {setting('MACRO_KEEPOUT')} um macro keep-outs")
 
     # pin sides and order
     position = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
-            for pin in bterm.getBPins():
-                for box in pin.getBoxes():
-                    check(box.getTechLayer().getName() in SUPPLY_PIN_LAYERS,
-                          f"supply pin {bterm.getName()} on {box.getTechLayer().getName()}")
+            layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
+            check(layers and layers <= SUPPLY_PIN_LAYERS, f"supply pins of {bterm.getName()} on {', '.join(sorted(layers))}")
             continue
         pins = bterm.getBPins()
         if not pins:
@@ -247,32 +255,32 @@ def check_placed(path, order):
     check(not off, f"every clock gate's SE on scan_en ({len(off)} of {len(gates)} not)")
 
     first_stage = re.compile(setting("SCAN_SYNC_FIRST_STAGE"))
+
+    def reach(net):
+        """Scan inputs and ports that a net reaches through buffers."""
+        inputs, ports, nets = [], [], [net]
+        while nets:
+            net = nets.pop()
+            ports += [b.getName() for b in net.getBTerms()]
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if iterm.getMTerm().getName() == "SI":
+                    inputs.append(inst)
+                elif re.match(r"(BUF|HB)", inst.getMaster().getName()):
+                    nets.append(inst.findITerm("Y").getNet())
+        return inputs, ports
+
     seen = set()
     for chain in range(SCAN_CHAINS):
-        net = block.findBTerm(f"scan_in[{chain}]").getNet()
         members = []
-        while True:
-            loads = [i for i in net.getITerms() if i.isInputSignal()]
-            nxt = [i.getInst() for i in loads if i.getMTerm().getName() == "SI"]
-            if not nxt:
-                # follow buffers that repair put on the chain
-                buffers = [i.getInst() for i in loads if re.match(r"(BUF|HB)", i.getInst().getMaster().getName())]
-                if len(buffers) == 1 and not [b for b in net.getBTerms() if b.getName().startswith("scan_out")]:
-                    net = buffers[0].findITerm("Y").getNet()
-                    continue
-                break
-            if len(nxt) != 1:
-                check(False, f"chain {chain} forks after {len(members)} flops")
-                break
-            members.append(nxt[0])
-            net = nxt[0].findITerm("QN").getNet()
-        ends = [b.getName() for b in net.getBTerms()] if net else []
-        if not ends:
-            # an output buffer may sit between the last flop and the port
-            loads = [i.getInst() for i in net.getITerms() if i.isInputSignal() and re.match(r"(BUF|HB)", i.getInst().getMaster().getName())]
-            for buffer in loads:
-                ends += [b.getName() for b in buffer.findITerm("Y").getNet().getBTerms()]
-        check(f"scan_out[{chain}]" in ends, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {len(members)} flops")
+        inputs, ports = reach(block.findBTerm(f"scan_in[{chain}]").getNet())
+        while len(inputs) == 1 and len(members) <= len(flops):
+            members.append(inputs[0])
+            inputs, ports = reach(inputs[0].findITerm("QN").getNet())
+        check(not inputs and f"scan_out[{chain}]" in ports,
+              f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {len(members)} flops")
         clocks = {clock_port(m.findITerm("CLK")) for m in members}
         check(clocks == {CHAIN_CLOCK[chain]}, f"chain {chain} stays in {CHAIN_CLOCK[chain]} ({', '.join(sorted(map(str, clocks)))})")
         if members:

@@ -36,8 +36,8 @@ signoff_only() {
 step function signoff_only build/test/function --only lock,design,bench,coverage,mutants
 step model make model-test
 step cells make check-cells-selftest
-step floorplan-check make check-floorplan-selftest
 step flow make ci-flow
+step floorplan-check make check-floorplan-selftest CHECK_PLACED=build/flow/global_place.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
