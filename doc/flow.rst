@@ -88,7 +88,18 @@ core) and is 1.4 times as tall as it is wide. With the synthesized cell area
    W = \sqrt{\frac{A_c + A_m}{0.52 \cdot 1.4}}, \qquad H = 1.4\,W
 
 W is rounded up to the 0.054 um site and H to the 0.270 um row. The die adds
-2.16 um (eight rows) on every side for the pins.
+2.16 um (eight rows) on every side for the pins. The floorplan stage prints the
+figures of each run. For a synthesized cell area of 10,007 um2 they are:
+
+======================== ==============================
+Item                     Size
+======================== ==============================
+Core                     174.906 x 244.890 um
+Die                      179.226 x 249.210 um
+Pool channel             12.51 um, 10.35 um of rows
+Space under the pool     76.9 um
+Index stack              118.5 um of a 122.4 um half
+======================== ==============================
 
 ============================== ======================================
 Item                           Size
@@ -176,9 +187,10 @@ Placement
 ---------
 
 Global placement is timing driven at a target density of 0.60. Repair buffers
-every port (``scan_en`` by ``insert_buffer``, because case analysis hides it
-from ``buffer_ports``), repairs slew, capacitance and fanout, and then repairs
-setup at SS. Every repair reads the dont-use list.
+every port, repairs slew, capacitance and fanout, and then repairs setup at
+SS. Case analysis would hide ``scan_en`` from the first two steps and leave it
+driving every scan flop alone, so it is lifted for them and the constraints
+are read again before the setup repair. Every repair reads the dont-use list.
 
 Checks
 ------

@@ -4,20 +4,16 @@ read_db $build/global_place.odb
 source flow/libraries.tcl
 estimate_parasitics -placement
 
-# buffer the ports
-# buffer_ports skips inputs under case analysis, so the test controls that
-# drive logic get their buffers one by one.
+# buffer the ports, then repair slew, capacitance and fanout
+# Case analysis hides the test controls from both repairs, which would leave
+# scan_en driving every scan flop alone, so it is lifted for them and the
+# constraints are read again before the setup repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
-foreach port {scan_en scan_mode} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
-    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
-      -buffer_name ${port}_buffer -net_name ${port}_buffered
-  }
-}
-
-# repair slew, capacitance and fanout, then setup at the slow corner
 repair_design
+read_sdc $::env(SDC_FUNC)
+
+# repair setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 

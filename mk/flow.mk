@@ -50,7 +50,7 @@ $(FLOW_BUILD) $(FLOW_BUILD)/reports:
 cells: | $(FLOW_BUILD)
 	@$(PYTHON) scripts/approved_cells.py --out $(CELL_LISTS) | grep -v ": reading"
 
-# content hash of a stage's inputs; rewritten only when it changes
+# hash a stage's inputs, and rewrite the hash file only when it changes
 define stage_hash
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new

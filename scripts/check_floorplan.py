@@ -1,11 +1,11 @@
 # Floorplan and scan targets
-# Run under openroad -python, which provides odb.
 
 import argparse
 import os
 import re
 import sys
 
+# odb comes with openroad -python, which runs this script
 import odb
 
 # targets from the requirements and the plan
