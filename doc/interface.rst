@@ -297,7 +297,9 @@ A fetch and an eviction           An eviction clears the CTU's residency at an
                                   edge C. A fetch of that CTU accepted at C or
                                   later is an error fetch. One accepted before C
                                   returns the old data, because the freed lines
-                                  are not written before C + 8.
+                                  are not written before C + 8. The residency
+                                  map shows the clear from the cycle that
+                                  starts at edge C.
 The index read during its write   The lookup of edge W returns the old entry.
                                   The fetch is judged on the old entry, which is
                                   the same outcome as a lookup one cycle earlier.

@@ -98,7 +98,8 @@ Run             What it checks
                 write. Blocks of written tiles beside unwritten ones are
                 accepted (review case R1). A fetch into the CTU after the
                 newest waits for its tiles (R2). Errors beyond the newest plus
-                one and for a tile never written
+                one and for a tile never written. Back-to-back fetches of
+                bank 0 whose tiles have 1, 4 and 7 lines
 ``eviction``    Slot reuse in a picture of 24 CTUs, ring capacity with 7-line
                 tiles in one bank while fetches hammer the oldest CTU, and
                 incompressible CTUs shrinking the window. A 5x8 picture of
@@ -109,7 +110,9 @@ Run             What it checks
                 on its own, along with CTUs up to 16 before the oldest and
                 blocks across the oldest CTU's left and top border. The ring
                 moves the oldest CTU past row 4 (CTU 25 or later), and
-                ``res_oldest`` is checked at every eviction
+                ``res_oldest`` is checked at every eviction. Then the clear
+                sweep and the ring full of the newest CTU, both described
+                below
 ``picture``     Picture starts with a size out of range are discarded, a fetch
                 of the next picture waits for its start, 15- and 21-CTU
                 pictures (slots from 0 again), a leftover request of the old
@@ -122,7 +125,10 @@ Run             What it checks
                 number, wrong ``rc_tlast``, position and type changes, stray
                 beats, replaced tiles, tiles outside the picture or in an
                 older CTU, dropped marks before and after the next CTU opens,
-                and a tile cut by a recon reset then sent again from beat 0
+                and a tile cut by a recon reset then sent again from beat 0.
+                A fetch into CTU 16 waits although slot 0 holds CTU 0's
+                dropped mark, and so does a fetch of CTU 0 of the next picture
+                over a mark left by the previous one
 ``reset_recon`` Recon resets in mid-traffic, then a 32 ns reset at 18 offsets
                 across one beat's transfer; every tile still completes
 ``reset_core``  A core reset in mid-traffic, errors until the next picture
@@ -137,14 +143,151 @@ three lines or fewer and 7.0 while every tile has seven. An interval is counted
 only between two fetches of the same kind, the second presented in the cycle
 after the first was accepted.
 
+Eviction at the accept edge
+---------------------------
+
+The *eviction* run places the clear of a CTU's residency on chosen edges
+around the accept edge of a fetch of that CTU. The testbench takes as the clear
+edge C the first edge after which the residency map no longer shows the CTU
+(``res_oldest`` passes it, ``res_valid`` falls or ``res_picture`` changes). A
+fetch accepted at C or later must return ``ref_error``, and one accepted before
+C must return the CTU's old samples, both at exactly L. With ``+trace`` you see
+each probe's accept edge, clear edge and outcome.
+
+Each point of the sweep sends the packet that causes the eviction with a mark on
+its first beat, and presents the probing fetch a chosen number of cycles after
+that beat is taken. The delay comes from the previous point, which measured the
+cycles from the beat to C and from the request to its accept. The first point
+only measures. The points aim at accept edges from C - 6 to C + 5, then at C,
+C + 1 and C - 1 again until each has been hit, with 24 points at most. The run
+fails if no fetch was accepted at C, at C + 1 (the clear between the decision
+and the accept) or at C - 1 (the last fetch that may return data).
+
+Two more fetches follow each probe. One reads a seven-line tile of a CTU that
+stays resident, so its reads meet the first writes to the freed lines. The
+other asks for the first tile of the new CTU or picture and waits for it, so it
+shows a tile published before its lines were written over the freed ones.
+
+============== ================================================= ===============
+Trigger        Stimulus                                          Evicted
+============== ================================================= ===============
+Slot reuse     Picture of 44x1 CTUs, each with eight bank-0      CTU k when CTU
+               tiles of 1 and 7 lines in turn. These are 32      k + 16 opens
+               lines a CTU, so 16 CTUs fill the ring exactly and
+               the new CTU is written over the evicted lines.
+               The probe reads a one-line and a seven-line tile
+               in turn
+Ring capacity  Picture of 32x1 CTUs, each with 16 bank-0 tiles   CTU k - 4 when
+               of 7 lines                                        the tenth tile
+                                                                 of CTU k comes
+Picture start  Picture of 2x1 CTUs with one tile of 1 or 7       Every CTU
+               lines. The second fetch is for the next picture
+============== ================================================= ===============
+
+With seed 4 the run gives the counts below (fetches accepted at each edge).
+
+============== ======= ====================== ===== ===== =====
+Trigger        Fetches Accept edges from C    C - 1 C     C + 1
+============== ======= ====================== ===== ===== =====
+Slot reuse     14      C - 6 to C + 8         1     1     2
+Ring capacity  13      C - 5 to C + 6         1     1     2
+Picture start  13      C - 6 to C + 14        1     1     1
+============== ======= ====================== ===== ===== =====
+
+Ring full of the newest CTU
+---------------------------
+
+The *eviction* run sends 73 copies of one seven-line tile of CTU 0, which leave
+one free line in the ring of bank 0, and fetches the tile while the copies
+arrive. Each result must be one of the copies. A fetch of another bank-0 tile
+of the CTU then waits until that tile arrives with seven lines, is dropped, and
+turns the fetch into an error fetch. A further seven-line copy of the first
+tile is dropped and its fetch gives an error, and a one-line copy fits the last
+line and gives data again. Finally a fetch into CTU 1 waits while one more
+copy is dropped, and returns data once the first tile of CTU 1 evicts CTU 0. A
+store that waited for room would stop the stream there, and the progress check
+would fail after 4000 cycles.
+
+Model counterexamples
+---------------------
+
+Every counterexample of the protocol models in :doc:`models` and every rule
+that they settled in :doc:`interface` (Requests on one resource) has a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Rule
+     - Failing case or rule
+     - Run and case
+   * - Accept-edge re-check
+     - A clear at the accept edge of a fetch decided as data (pipeline
+       model). A picture start between a fetch's decision and its accept
+       (message model).
+     - *eviction*, clear sweep with all three triggers, accepts at C and
+       C + 1
+   * - Fence
+     - With a fence of five edges, a one-line fetch accepted before the clear
+       reads its line after the freed line is written again.
+     - *eviction*, clear sweep by slot reuse and ring capacity, accept at
+       C - 1 with the new CTU written over the probed tile
+   * - Newest CTU after the slot clear
+     - A fetch of the opening CTU is judged on the evicted CTU's entry.
+     - *hazard*, fetch into CTU 17 while slot 1 holds CTU 1's entries.
+       *eviction*, clear sweep by slot reuse, fetch of the new CTU's first
+       tile
+   * - Write before publish
+     - A one-line tile is published while its line waits for the fence.
+     - *eviction*, clear sweep by slot reuse and ring capacity, fetch of the
+       tile written over freed lines. Seen only through its data
+   * - Reservations
+     - A one-line and a four-line fetch read bank 0 at the same edge.
+     - *hazard*, back-to-back fetches of 1, 4 and 7 lines on bank 0, with the
+       bank reservation check of every run
+   * - Write slots
+     - A freed line is written on the macro that a seven-line fetch reads.
+     - *eviction*, clear sweep, the seven-line fetch after each probe. Seen
+       only through its data
+   * - Dropped marks of a CTU that is not resident
+     - A fetch of CTU 0 of the next picture, or of CTU k + 16, is an error
+       because of the slot's old mark.
+     - *sequence*, dropped mark in the slot of the CTU after the newest, and
+       one left by the previous picture
+   * - Ring full of the newest CTU
+     - The allocator waits for room that never comes, and a fetch of the next
+       CTU waits with it.
+     - *eviction*, ring full of the newest CTU
+   * - Index write seen one lookup later
+     - A waiting fetch is accepted at W + 3 at the earliest.
+     - *hazard*, fetches of the newest CTU ahead of their tiles, with the wait
+       check against ``res_written``
+   * - Dropped tile of a later CTU
+     - The dropped tile opens its CTU before its mark is written.
+     - *sequence*, dropped tiles after the next CTU opens
+   * - Two tiles of one position
+     - Fetches up to W + 2 return the earlier samples, later ones the later
+       samples.
+     - *sequence*, a later copy replaces the earlier one. *eviction*, fetches
+       during the 73 copies return one of them. The edge W is not visible for
+       a replaced tile, so W + 2 itself is not checked
+   * - Order of the steps of one tile event
+     - Clear, slot clear, newest CTU, ring evictions, fence, lines, index entry.
+     - Residency map check of every run, each map between two model states.
+       Steps that change no port are not checked
+
 What the ports cannot show
 --------------------------
 
 - The W + 3 rule is checked against ``res_written`` only. If the map shows a
   tile one cycle before the spec's cycle, an accept at W + 2 passes.
-- The exact edge of an eviction is seen only through ``res_oldest``, so a fetch
-  within about one event of an eviction may return the old data or an error.
-  The fence after a clear is seen only through data that would be wrong.
+- Outside the clear sweep, a fetch within about one event of an eviction may
+  return the old data or an error. The sweep takes the clear edge from the
+  residency map, so it also requires the map to show a clear from the edge at
+  which it takes effect, which :doc:`interface` implies but does not state.
+- The fence, the write slots and write before publish are seen only through
+  data that would be wrong. A fence that is long enough only because a write
+  gives way to a read of its macro cannot be told apart at the ports.
 - When the store takes a restore packet from its buffer is not visible, so the
   readout is only required to start within 400 cycles of the beat.
 - A reset's internal sequence (the acknowledge between the domains, the buffer

@@ -24,6 +24,7 @@ module ibcref_tb;
   localparam int INCOMPRESSIBLE = 4;
   localparam int MIXED          = 5;
   localparam int SKEWED         = 6;
+  localparam int FOUR_LINES     = 7;
 
   // request generator modes
   localparam int GEN_OFF    = 0;
@@ -187,6 +188,7 @@ module ibcref_tb;
       int         y;
       logic [1:0] picture;
       int         expect_kind;
+      bit         probe;
     } request_t;
 
     typedef struct {
@@ -203,6 +205,7 @@ module ibcref_tb;
       int         lo_decision;
       bit         unchecked;
       bit         optional;
+      bit         probe;
     } fetch_t;
 
     request_t requests[$];
@@ -214,6 +217,19 @@ module ibcref_tb;
     int       stuck_cycles;
     int       generator_mode;
     longint   bank_last[4];
+
+    // clear sweep
+    int         watch_ctu;
+    logic [1:0] watch_picture;
+    longint     watch_clear;
+    bit         probe_seen;
+    longint     probe_accept;
+    bit         probe_error;
+    longint     probe_start;
+    longint     probe_issue;
+    int         sweep_lead;
+    int         sweep_turn;
+    int         sweep_hits[int];
 
     // stream port
     typedef struct {
@@ -379,6 +395,7 @@ module ibcref_tb;
           case (profile)
             FLAT:           widths[sub] = 0;
             INCOMPRESSIBLE: widths[sub] = 8;
+            FOUR_LINES:     widths[sub] = (sub < 5) ? 4 : 0;
             MIXED:          widths[sub] = choices[random_below(5)];
             default:        widths[sub] = choices[random_below(3)];
           endcase
@@ -467,11 +484,20 @@ module ibcref_tb;
       bank = 2 * (ty % 2) + tx % 2;
       lines = tile_lines(content);
       while (ring_used[bank] + lines > RING_LINES && current.oldest < ctu) evict_oldest();
-      if (ring_used[bank] + lines > RING_LINES) fail("bench misuse: the newest CTU overflows a bank ring");
+      position = 8 * (ty % 8) + tx % 8;
+
+      // drop a tile that fits only over its own CTU's lines
+      if (ring_used[bank] + lines > RING_LINES) begin
+        add_record(tx, ty, 1, 0, '0);
+        current.written[position] = 1'b0;
+        current.dropped[position] = 1'b1;
+        push_step();
+        return;
+      end
+
       ring_used[bank] += lines;
       slot_lines[ctu % 16][bank] += lines;
       add_record(tx, ty, 0, lines, content);
-      position = 8 * (ty % 8) + tx % 8;
       current.written[position] = 1'b1;
       current.dropped[position] = 1'b0;
       push_step();
@@ -781,6 +807,12 @@ module ibcref_tb;
       pos_hi = (last < top && !steps[last + 1].reset) ? last + 1 : last;
     endfunction
 
+    // Note the first cycle in which the map no longer shows the watched CTU
+    function void watch_residency();
+      if (watch_ctu < 0 || watch_clear >= 0) return;
+      if (!res_valid || res_picture != watch_picture || int'(res_oldest) > watch_ctu) watch_clear = cycle;
+    endfunction
+
     // ------------------------------------------------------------------
     // Result checks
 
@@ -821,6 +853,11 @@ module ibcref_tb;
       else data_results++;
       where = $sformatf("fetch (%0d,%0d) picture %0d accepted at edge %0d", f.x, f.y, f.picture, f.accept);
       if (ref_error && ref_data != 0) fail({where, ": ref_data is not zero with ref_error"});
+      if (f.probe) begin
+        probe_seen = 1;
+        probe_accept = f.accept;
+        probe_error = ref_error;
+      end
       if (f.unchecked) return;
 
       lo = f.lo;
@@ -914,6 +951,7 @@ module ibcref_tb;
       f.lo_first = (cycle - request_first < 60 && request_first >= 12) ? lo_history[(request_first - 1) % 64] : -1;
       f.unchecked = 0;
       f.optional = 0;
+      f.probe = active_request.probe;
       if (core_fall_cycle < cycle && core_release_cycle <= core_fall_cycle) begin
         if (cycle - core_fall_cycle > 10) fail($sformatf("fetch accepted at edge %0d while the core is in reset", cycle));
         f.unchecked = 1;
@@ -997,6 +1035,7 @@ module ibcref_tb;
       int kind;
       s = steps[pos_lo];
       request.expect_kind = OUT_ANY;
+      request.probe = 0;
       if (!s.open) begin
         if (mode != GEN_ANY) return 0;
         request.x = random_below(8192);
@@ -1082,6 +1121,7 @@ module ibcref_tb;
           pos_hi = reset_step;
         end else if (!core_low) begin
           track_residency();
+          watch_residency();
         end
         for (int k = 0; k < inflight.size(); k++)
           if (inflight[k].accept == cycle - 2) begin
@@ -1285,6 +1325,7 @@ module ibcref_tb;
       request.y = y;
       request.picture = stim_number;
       request.expect_kind = expect_kind;
+      request.probe = 0;
       requests.push_back(request);
     endfunction
 
@@ -1294,6 +1335,7 @@ module ibcref_tb;
       request.y = y;
       request.picture = 2'(picture);
       request.expect_kind = expect_kind;
+      request.probe = 0;
       requests.push_back(request);
     endfunction
 
@@ -1420,6 +1462,252 @@ module ibcref_tb;
       reported[3] = beats_accepted;
       reported[4] = readouts_checked;
     endfunction
+
+    // ------------------------------------------------------------------
+    // Clear sweep
+
+    function void sweep_start();
+      sweep_hits.delete();
+      sweep_lead = 30;
+      sweep_turn = 3;
+    endfunction
+
+    // distances from -6 to 5, then 0, 1 and -1 again until each was hit
+    function bit sweep_target(int point, output int target);
+      int wanted[3];
+      wanted = '{0, 1, -1};
+      target = point - 6;
+      if (point < 12) return 1;
+      foreach (wanted[k]) begin
+        target = wanted[k];
+        if (!sweep_hits.exists(target)) return 1;
+      end
+      return 0;
+    endfunction
+
+    function void watch_clear_of(int ctu, logic [1:0] picture);
+      watch_ctu = ctu;
+      watch_picture = picture;
+      watch_clear = -1;
+      probe_seen = 0;
+    endfunction
+
+    // The delay is taken from the previous point, so the accept lands target edges after the clear.
+    task probe_fetch(int mark, int target, int x, int y, logic [1:0] picture);
+      request_t request;
+      int delay;
+      wait_mark(mark);
+      probe_start = cycle;
+      delay = sweep_lead + target - sweep_turn;
+      if (delay < 0) delay = 0;
+      wait_core(delay);
+      probe_issue = cycle;
+      request.x = x;
+      request.y = y;
+      request.picture = picture;
+      request.expect_kind = OUT_ANY;
+      request.probe = 1;
+      requests.push_back(request);
+    endtask
+
+    // Judge the probe against the edge from which the map stopped showing its CTU
+    task probe_verdict(string what);
+      int offset;
+      wait_stream();
+      wait_fetches();
+      if (watch_clear < 0 || !probe_seen) begin
+        fail({what, (watch_clear < 0) ? ": the residency map never showed the clear" : ": the probe fetch gave no result"});
+        watch_ctu = -1;
+        return;
+      end
+      offset = int'(probe_accept - watch_clear);
+      sweep_lead = int'(watch_clear - probe_start);
+      sweep_turn = int'(probe_accept - probe_issue);
+      if (sweep_hits.exists(offset)) sweep_hits[offset]++;
+      else sweep_hits[offset] = 1;
+      if (trace) $display("trace probe %s: accept %0d clear %0d error %0b", what, probe_accept, watch_clear, probe_error);
+      if (offset >= 0 && !probe_error)
+        fail($sformatf("%s: fetch accepted at edge %0d returned data, the map showed its CTU cleared from edge %0d", what, probe_accept, watch_clear));
+      if (offset < 0 && probe_error)
+        fail($sformatf("%s: fetch accepted at edge %0d returned an error, the map showed its CTU cleared only from edge %0d", what, probe_accept, watch_clear));
+      watch_ctu = -1;
+    endtask
+
+    function void sweep_report(string what);
+      string offsets;
+      int total;
+      int low;
+      int high;
+      offsets = "";
+      total = 0;
+      low = 0;
+      high = 0;
+      foreach (sweep_hits[offset]) begin
+        if (offset < low) low = offset;
+        if (offset > high) high = offset;
+      end
+      for (int offset = low; offset <= high; offset++)
+        if (sweep_hits.exists(offset)) begin
+          offsets = {offsets, $sformatf(" %0d:%0d", offset, sweep_hits[offset])};
+          total += sweep_hits[offset];
+        end
+      note($sformatf("%s: fetches by accept edge minus clear edge:%s", what, offsets));
+      note($sformatf("%s: %0d fetches, %0d accepted on the clear edge, %0d with the clear one cycle before the accept, %0d one edge before the clear",
+                     what, total, sweep_hits.exists(0) ? sweep_hits[0] : 0, sweep_hits.exists(1) ? sweep_hits[1] : 0,
+                     sweep_hits.exists(-1) ? sweep_hits[-1] : 0));
+      if (!sweep_hits.exists(0)) fail({what, ": no fetch was accepted on the clear edge"});
+      if (!sweep_hits.exists(1)) fail({what, ": no fetch had the clear between its decision and its accept"});
+      if (!sweep_hits.exists(-1)) fail({what, ": no fetch was accepted one edge before the clear"});
+    endfunction
+
+    // Eight bank-0 tiles of one and seven lines in turn make 32 lines a CTU, so 16 CTUs fill the
+    // ring exactly and each new CTU writes over the lines of the CTU that it evicts.
+    function void send_packed_ctu(int ctu, int mark);
+      int tile;
+      for (int k = 0; k < 8; k++) begin
+        tile = 16 * (k / 4) + 2 * (k % 4);
+        stim_profile = (k % 2 == 0) ? FLAT : INCOMPRESSIBLE;
+        send_tile(8 * ctu + tile % 8, tile / 8, (k == 0 && mark != 0) ? 0 : -1, mark);
+      end
+    endfunction
+
+    // tile k of the 16 bank-0 tiles of a CTU, seven lines each
+    function void send_wide_tile(int ctu, int k, int mark = 0);
+      stim_profile = INCOMPRESSIBLE;
+      send_tile(8 * ctu + 2 * (k % 4), 2 * (k / 4), (mark != 0) ? 0 : -1, mark);
+    endfunction
+
+    task sweep_slot_reuse();
+      int target;
+      int mark;
+      note("eviction clear swept across a fetch's accept edge: slot reuse over a full ring");
+      send_picture(44, 1, 0);
+      for (int ctu = 0; ctu < 16; ctu++) send_packed_ctu(ctu, 0);
+      wait_stream();
+      sweep_start();
+      for (int point = 0; point < 24 && sweep_target(point, target); point++) begin
+        watch_clear_of(point, 2'd0);
+        mark = ++next_mark;
+        send_packed_ctu(point + 16, mark);
+        probe_fetch(mark, target, 64 * point + 16 * (point % 2), 0, 2'd0);
+
+        // then a seven-line tile that stays, and the new CTU's first tile
+        fetch(64 * (point + 8) + 48, 0, OUT_DATA);
+        fetch(64 * (point + 16), 0, OUT_DATA);
+        probe_verdict($sformatf("slot reuse of CTU %0d", point));
+      end
+      sweep_report("slot reuse");
+      report("clear sweep, slot reuse");
+    endtask
+
+    task sweep_ring_capacity();
+      int target;
+      int mark;
+      int ctu;
+      note("eviction clear swept across a fetch's accept edge: ring capacity");
+      send_picture(32, 1, 1);
+      for (ctu = 0; ctu < 4; ctu++)
+        for (int k = 0; k < 16; k++) send_wide_tile(ctu, k);
+      for (int k = 0; k < 9; k++) send_wide_tile(4, k);
+      wait_stream();
+      sweep_start();
+
+      // the tenth tile of every CTU needs the lines of the CTU four before it
+      for (int point = 0; point < 24 && sweep_target(point, target); point++) begin
+        ctu = point + 4;
+        watch_clear_of(point, 2'd1);
+        mark = ++next_mark;
+        send_wide_tile(ctu, 9, mark);
+        for (int k = 10; k < 16; k++) send_wide_tile(ctu, k);
+        probe_fetch(mark, target, 64 * point + 16 * (point % 4), 0, 2'd1);
+        fetch(64 * (ctu - 1) + 16, 16, OUT_DATA);
+        fetch(64 * ctu + 16, 32, OUT_DATA);
+        probe_verdict($sformatf("ring eviction of CTU %0d", point));
+        for (int k = 0; k < 9; k++) send_wide_tile(ctu + 1, k);
+        wait_stream();
+      end
+      sweep_report("ring capacity");
+      report("clear sweep, ring capacity");
+    endtask
+
+    task sweep_picture_start();
+      int target;
+      int mark;
+      logic [1:0] old;
+      note("eviction clear swept across a fetch's accept edge: picture start");
+      stim_profile = FLAT;
+      send_picture(2, 1, 2);
+      send_tile(0, 0);
+      wait_stream();
+      sweep_start();
+      for (int point = 0; point < 24 && sweep_target(point, target); point++) begin
+        old = stim_number;
+        watch_clear_of(0, old);
+        mark = ++next_mark;
+        send_picture(2, 1, int'(old) + 1, mark);
+        stim_profile = (point % 2 == 0) ? INCOMPRESSIBLE : FLAT;
+        send_tile(0, 0);
+        probe_fetch(mark, target, 0, 0, old);
+
+        // the next picture's fetch waits for its picture start and then for its tile
+        fetch(0, 0, OUT_DATA);
+        probe_verdict($sformatf("picture start after picture %0d", old));
+      end
+      sweep_report("picture start");
+      report("clear sweep, picture start");
+    endtask
+
+    task ring_full_case();
+      note("bank 0 ring full of the newest CTU's own lines: 73 copies of a seven-line tile");
+      send_picture(2, 1, 3);
+      stim_profile = INCOMPRESSIBLE;
+      for (int copy = 0; copy < 73; copy++) begin
+        renew_tile(0, 0);
+        send_tile(0, 0);
+        if (copy % 6 == 5) begin
+          wait_queue_below(8);
+          fetch(0, 0, OUT_DATA);
+        end
+      end
+      wait_stream();
+      wait_fetches();
+      if (ring_used[0] != RING_LINES - 1) fail($sformatf("bench: %0d lines used in bank 0 after the copies", ring_used[0]));
+
+      note("a fetch waiting on a tile of the newest CTU gets the dropped tile's error");
+      fetch(0, 0, OUT_DATA);
+      fetch(16, 0, OUT_ERROR);
+      expect_pending(30, "a fetch of an unwritten tile of the newest CTU");
+      send_tile(2, 0);
+      wait_stream();
+      wait_fetches();
+
+      note("a seven-line copy is dropped, a one-line copy fits");
+      renew_tile(0, 0);
+      send_tile(0, 0);
+      wait_stream();
+      fetch(0, 0, OUT_ERROR);
+      wait_fetches();
+      stim_profile = FLAT;
+      renew_tile(0, 0);
+      send_tile(0, 0);
+      wait_stream();
+      fetch(0, 0, OUT_DATA);
+      wait_fetches();
+
+      note("a fetch into the next CTU waits while the full ring drops another copy");
+      fetch(64, 0, OUT_DATA);
+      expect_pending(30, "a fetch into the CTU after the newest");
+      stim_profile = INCOMPRESSIBLE;
+      renew_tile(0, 0);
+      send_tile(0, 0);
+      send_tile(8, 0);
+      wait_stream();
+      wait_fetches();
+      fetch(0, 0, OUT_ERROR);
+      fetch(64, 0, OUT_DATA);
+      wait_fetches();
+      report("ring full of the newest CTU");
+    endtask
 
     // ------------------------------------------------------------------
     // Runs
@@ -1643,6 +1931,25 @@ module ibcref_tb;
       send_tile(41, 17);
       wait_fetches();
       wait_stream();
+
+      // one-, four- and seven-line tiles share bank 0
+      note("back-to-back fetches of one bank with line counts of 1, 4 and 7");
+      send_picture(2, 1, 0);
+      stim_profile = FLAT;
+      send_tile(0, 0);
+      stim_profile = FOUR_LINES;
+      send_tile(2, 0);
+      stim_profile = INCOMPRESSIBLE;
+      send_tile(4, 0);
+      wait_stream();
+      if (tile_lines(stim_content(2, 0)) != 4) fail("bench: the four-line tile has another size");
+      for (int k = 0; k < 4; k++) begin
+        fetch(0, 0, OUT_DATA);
+        fetch(16, 0, OUT_DATA);
+        fetch(0, 0, OUT_DATA);
+        fetch(32, 0, OUT_DATA);
+      end
+      wait_fetches();
       report("hazards");
     endtask
 
@@ -1739,6 +2046,11 @@ module ibcref_tb;
       end
       if (steps[steps.size() - 1].oldest < 25) fail("ring capacity did not move the oldest CTU past row 4");
       report("mixed sizes");
+
+      sweep_slot_reuse();
+      sweep_ring_capacity();
+      sweep_picture_start();
+      ring_full_case();
     endtask
 
     task run_picture();
@@ -1989,6 +2301,39 @@ module ibcref_tb;
       fetch(136, 8, OUT_DATA);
       fetch(132, 8, OUT_DATA);
       wait_fetches();
+
+      // CTU 16 shares slot 0 with CTU 0, whose tile 0 carries the mark
+      note("a dropped mark in the slot of the CTU after the newest");
+      send_picture(17, 1, 3);
+      send_partial(0, 0, 2);
+      send_tile(1, 0);
+      for (int ctu = 1; ctu < 16; ctu++) send_tile(8 * ctu, 0);
+      wait_stream();
+      fetch(0, 0, OUT_ERROR);
+      fetch(8, 0, OUT_DATA);
+      fetch(1024, 0, OUT_DATA);
+      expect_pending(40, "a fetch into CTU 16 over a dropped mark in its slot");
+      send_tile(128, 0);
+      wait_fetches();
+      wait_stream();
+      fetch(8, 0, OUT_ERROR);
+      fetch(1024, 0, OUT_DATA);
+      wait_fetches();
+
+      note("a dropped mark left by the previous picture");
+      send_picture(2, 1, 0);
+      send_partial(0, 0, 4);
+      send_tile(1, 0);
+      wait_stream();
+      fetch(0, 0, OUT_ERROR);
+      wait_fetches();
+      fetch_picture(0, 0, 1, OUT_DATA);
+      expect_pending(40, "a fetch of the next picture");
+      send_picture(2, 1, 1);
+      wait_stream();
+      expect_pending(20, "a fetch of CTU 0 of the next picture over the old dropped mark");
+      send_tile(0, 0);
+      wait_fetches();
       report("beat sequences");
     endtask
 
@@ -2186,6 +2531,9 @@ module ibcref_tb;
 
       request_active = 0;
       request_first = 0;
+      watch_ctu = -1;
+      watch_clear = -1;
+      sweep_start();
       accept_pending = 0;
       stuck_cycles = 0;
       generator_mode = GEN_OFF;
