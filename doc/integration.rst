@@ -171,24 +171,99 @@ low. The chain lengths come from scan insertion.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the final routed database.
+The views of the block are written from the final routed database by
+``make views``, and ``make gds`` streams its layout. Every view is placed in
+``build/views`` except the GDS, which is ``build/flow/final.gds``.
 
-============== ===============================================================
-View           Contents
-============== ===============================================================
-GDS            Routed layout with the standard cells merged. The kit has no
-               layout for the SRAM macros, so their cells are empty and the
-               chip must merge its own macro layout.
-LEF            Abstract with the outline, the signal pins, the supply pins
-               on M8 and M9, and obstructions on M1 to M7
-Liberty        Timing model of the block at the slow corner (SS, 0.63 V,
-               100 C) and the fast corner (FF, 0.77 V, 0 C), in functional
-               mode
-Netlist        Final Verilog netlist with the scan chains stitched
-SPEF           Parasitics extracted from the final route
-SDC            The block's constraints, one file for each mode (``func`` and
-               ``shift``)
-============== ===============================================================
+=========== ================================ ==================================================
+View        File                             Contents
+=========== ================================ ==================================================
+GDS         ``final.gds``                    Routed layout with the standard cells merged. The
+                                             kit has no layout for the SRAM macros, so their
+                                             cells are empty and the chip must merge its own
+                                             macro layout.
+LEF         ``ibcref.lef``                   Abstract with the outline, the signal pins on M4
+                                             and M5, the supply pins, and an obstruction over
+                                             the whole block on every layer from M1 to M9
+Liberty     ``ibcref_ss.lib``,               Timing model of the block in functional mode, one
+            ``ibcref_tt.lib``,               file for each corner
+            ``ibcref_ff.lib``
+Netlist     ``ibcref.v``                     Final Verilog netlist with the scan chains
+                                             stitched. Taps, fillers and decaps are left out.
+SPEF        ``ibcref.spef``                  Parasitics extracted from the final route with the
+                                             platform's extraction rules
+SDC         ``ibcref_func.sdc``,             The block's constraints for the ``func`` and
+            ``ibcref_shift.sdc``             ``shift`` modes, as committed
+SDC         ``ibcref_views.sdc``             The functional constraints from which the timing
+                                             models are written
+=========== ================================ ==================================================
 
-The SRAM timing in these views rests on the kit's typical-only macro models,
-derated by 10%, so the macro paths are estimates.
+The SDC files source the sign-off tool's ``sdc.tcl``, which times the port
+budgets from the mean clock arrival at the block's registers. Read them in a
+session that has that tool installed.
+
+Timing models
+~~~~~~~~~~~~~
+
+========= ========= ============= ==================
+Corner    Supply    Temperature   File
+========= ========= ============= ==================
+SS        0.63 V    100 C         ``ibcref_ss.lib``
+TT        0.70 V    25 C          ``ibcref_tt.lib``
+FF        0.77 V    0 C           ``ibcref_ff.lib``
+========= ========= ============= ==================
+
+Each model is written in an OpenROAD session of its own, in which only that
+corner's cell libraries and the three macro views are loaded. With several
+corners in one session the fast model would take the slow corner's
+clock-to-output and hide hold misses at the chip. The session reads the SPEF and
+the functional constraints with the clocks propagated through the block's tree.
+Every arc therefore counts from the ``clk_core`` or ``clk_recon`` port and
+includes the block's insertion delay, which the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock port give for balancing the chip's
+tree.
+
+``ibcref_views.sdc`` is the functional SDC without its ``set_driving_cell``
+line. The timing model would otherwise count the port driver into every arc,
+the clock port's included, and the block's hold would then look better at the
+chip than in flat timing. Time the block's inputs with the chip's own drivers.
+
+The arcs carry the block's on-chip variation derates (5% on cells and nets)
+and the 10% on the SRAM macros. Exclude the block's instance from the chip's
+own derates, so that they are not counted twice. The macros have only a
+typical view, which is used at every corner, so the macro paths in every model
+are estimates.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+====================================== ==============================================
+Command                                Result
+====================================== ==============================================
+``make views``                         Every view above from ``build/flow/final.odb``
+``make views VIEWS_ODB=path``          The same views from another routed database
+``make slvt-share NETLIST=path``       SLVT share of a netlist or DEF against the
+                                       specification's limit of 28%
+====================================== ==============================================
+
+Each step stops with an error, and removes its output, when its database, a
+Liberty view of any cell in the design or its constraints are missing, when
+the database holds no routed wire to extract, or when OpenROAD reports an
+error. ``make views`` ends with the size of each view and states whether the
+models were written with a built clock tree.
+
+The SLVT share counts standard cells with a signal function (logic, flops,
+clock gates, buffers and tie cells). Macros, taps, fillers and decaps are
+listed apart and are not counted, so the share does not change with the amount
+of fill.
+
+Early views
+~~~~~~~~~~~
+
+To start the chip's floorplan before the block is routed, you can write the
+views from the database after the clock tree with
+``make views VIEWS_ODB=build/flow/cts.odb VIEWS_PARASITICS=placement``. The
+parasitics of such views are estimated from placement, so their timing is an
+estimate and they must not be handed over. Before the clock tree the clock
+ports drive every register on one net, and the models' clock arcs have no
+meaning.

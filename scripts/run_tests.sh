@@ -36,6 +36,7 @@ signoff_only() {
 step function signoff_only build/test/function --only lock,design,bench,coverage,mutants
 step model make model-test
 step cells make check-cells-selftest
+step slvt make slvt-share-selftest
 step flow make ci-flow
 step floorplan-check make check-floorplan-selftest CHECK_PLACED=build/flow/global_place.odb
 
