@@ -105,6 +105,28 @@ REPAIR_ENV = SETUP_MARGIN=0
 # detailed placement
 DETAIL_PLACE_ENV =
 
+# clock tree
+CTS_ENV = CLOCK_WIRE_LAYER=M5 \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=50 \
+  SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
+
+# global routing, with the platform's capacity reduction
+GLOBAL_ROUTE_ENV = CLOCK_WIRE_LAYER=M5 ROUTING_ADJUSTMENT=0.25 SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
+
+# fill and detailed routing
+# Each flavour needs its own fillers, because a filler must carry the implant
+# of the cells beside it.
+FILL_CELLS := $(foreach vt,$(FLOW_VT),$(foreach c,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(c)_ASAP7_75t_$(vt)))
+DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=64 FILL_CELLS="$(FILL_CELLS)"
+
+# timing ECO on the routed database
+ECO_ENV = $(DETAIL_ROUTE_ENV) SETUP_MARGIN=0 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=20 \
+  HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=8
+
+# final database and extraction
+FINAL_ENV = RCX_RULES=$(ASAP7)/rcx_patterns.rules
+
 # one OpenROAD stage: name, previous database or netlist, settings, extra inputs
 define openroad_stage
 $(FLOW_BUILD)/$(1).hash: $(2) FORCE
@@ -124,6 +146,37 @@ $(eval $(call openroad_stage,scan,$(FLOW_BUILD)/taps.odb,$(SCAN_ENV)))
 $(eval $(call openroad_stage,global_place,$(FLOW_BUILD)/scan.odb,$(GLOBAL_PLACE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,repair,$(FLOW_BUILD)/global_place.odb,$(REPAIR_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,detail_place,$(FLOW_BUILD)/repair.odb,$(DETAIL_PLACE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+$(eval $(call openroad_stage,cts,$(FLOW_BUILD)/detail_place.odb,$(CTS_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+$(eval $(call openroad_stage,global_route,$(FLOW_BUILD)/cts.odb,$(GLOBAL_ROUTE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+$(eval $(call openroad_stage,detail_route,$(FLOW_BUILD)/global_route.odb,$(DETAIL_ROUTE_ENV)))
+
+# parasitics of the routed database, for the ECO
+$(FLOW_BUILD)/detail_route.spef: $(FLOW_BUILD)/detail_route.odb flow/route_spef.tcl
+	@echo "flow: extracting detail_route"
+	@env $(FLOW_ENV) $(FINAL_ENV) SPEF_STAGE=detail_route $(OPENROAD) -log $(FLOW_BUILD)/route_spef.log flow/route_spef.tcl > /dev/null \
+	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/route_spef.log | tail -5; rm -f $@; exit 1; }
+
+$(eval $(call openroad_stage,eco,$(FLOW_BUILD)/detail_route.odb,$(ECO_ENV),flow/libraries.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/detail_route.spef))
+$(eval $(call openroad_stage,final,$(FLOW_BUILD)/eco.odb,$(FINAL_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+
+# GDS, streamed by KLayout with the platform's layer map
+# The technology file finds the LEFs relative to the DEF's folder, so it is
+# made in the folder of the final DEF.
+$(FLOW_BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt | $(FLOW_BUILD)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_TECH) $(LEF_CELLS) $(LEF_MACRO) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	@echo "flow: streaming final.gds"
+	@env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(foreach vt,$(FLOW_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: route gds
+route: final
+gds: $(FLOW_BUILD)/final.gds
 
 .PHONY: place
 place: detail_place
@@ -135,7 +188,7 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl flow/picture.py
 	@$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$*.shapes $@
 
 # banned cells in every netlist present, from synthesis on
-FLOW_STAGES := synth floorplan pdn taps scan global_place repair detail_place
+FLOW_STAGES := synth floorplan pdn taps scan global_place repair detail_place cts global_route final
 CHECK_CELLS = $(PYTHON) scripts/check_cells.py --lists $(CELL_LISTS) $(foreach m,$(MACROS),--macro $(m))
 
 .PHONY: check-cells
@@ -196,9 +249,16 @@ ci-flow: global_place
 	  || { grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log; exit 1; }
 	@grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log
 	$(MAKE) --no-print-directory check-cells check-floorplan CHECK_PLACED=$(FLOW_BUILD)/global_place.odb
+	$(MAKE) --no-print-directory slvt-share NETLIST=$(FLOW_BUILD)/global_place.v
 	signoff run signoff/ibcref.toml --early $(FLOW_BUILD)/global_place.odb --out $(FLOW_BUILD)/signoff -j $(THREADS)
 
 # placement run with its reports and picture
 .PHONY: flow-place
 flow-place: detail_place $(FLOW_BUILD)/detail_place.png check-cells
 	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_BUILD)/detail_place.odb
+
+# run a script of your own in the flow's settings, such as a timing query
+.PHONY: flow-run
+flow-run:
+	@test -n "$(SCRIPT)" || { echo "flow-run: give SCRIPT=file.tcl"; exit 1; }
+	env $(FLOW_ENV) $(OPENROAD) $(SCRIPT)

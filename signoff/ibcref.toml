@@ -64,3 +64,61 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["scan_mode", "rc_tuser[26]", "rc_tuser[27]", "rc_tuser[28]", "rc_tuser[29]", "rc_tuser[30]", "rc_tuser[31]"]
+reason = "scan_mode is reserved for the chip's test controller and rc_tuser bits 31:26 are ignored by the interface"
+
+# power and static drop
+# The chip feeds the block from flip-chip bumps on a 50 um grid for each rail,
+# VDD at (25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um from the die's
+# lower left corner. Each bump lands on the block's M9 straps of its rail that
+# lie within 11 um of its centre, at three points 6 um apart along each strap.
+# The points below follow from that rule and the M9 straps of flow/pdn.tcl.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 27.76, 19.0], ["M9", 27.76, 25.0], ["M9", 27.76, 31.0],
+  ["M9", 27.76, 69.0], ["M9", 27.76, 75.0], ["M9", 27.76, 81.0],
+  ["M9", 27.76, 119.0], ["M9", 27.76, 125.0], ["M9", 27.76, 131.0],
+  ["M9", 27.76, 169.0], ["M9", 27.76, 175.0], ["M9", 27.76, 181.0],
+  ["M9", 27.76, 219.0], ["M9", 27.76, 225.0], ["M9", 27.76, 231.0],
+  ["M9", 70.96, 19.0], ["M9", 70.96, 25.0], ["M9", 70.96, 31.0],
+  ["M9", 70.96, 69.0], ["M9", 70.96, 75.0], ["M9", 70.96, 81.0],
+  ["M9", 70.96, 119.0], ["M9", 70.96, 125.0], ["M9", 70.96, 131.0],
+  ["M9", 70.96, 169.0], ["M9", 70.96, 175.0], ["M9", 70.96, 181.0],
+  ["M9", 70.96, 219.0], ["M9", 70.96, 225.0], ["M9", 70.96, 231.0],
+  ["M9", 114.16, 19.0], ["M9", 114.16, 25.0], ["M9", 114.16, 31.0],
+  ["M9", 135.76, 19.0], ["M9", 135.76, 25.0], ["M9", 135.76, 31.0],
+  ["M9", 114.16, 69.0], ["M9", 114.16, 75.0], ["M9", 114.16, 81.0],
+  ["M9", 135.76, 69.0], ["M9", 135.76, 75.0], ["M9", 135.76, 81.0],
+  ["M9", 114.16, 119.0], ["M9", 114.16, 125.0], ["M9", 114.16, 131.0],
+  ["M9", 135.76, 119.0], ["M9", 135.76, 125.0], ["M9", 135.76, 131.0],
+  ["M9", 114.16, 169.0], ["M9", 114.16, 175.0], ["M9", 114.16, 181.0],
+  ["M9", 135.76, 169.0], ["M9", 135.76, 175.0], ["M9", 135.76, 181.0],
+  ["M9", 114.16, 219.0], ["M9", 114.16, 225.0], ["M9", 114.16, 231.0],
+  ["M9", 135.76, 219.0], ["M9", 135.76, 225.0], ["M9", 135.76, 231.0],
+]
+sources.VSS = [
+  ["M9", 4.16, 6.0], ["M9", 4.16, 44.0], ["M9", 4.16, 50.0],
+  ["M9", 4.16, 56.0], ["M9", 4.16, 94.0], ["M9", 4.16, 100.0],
+  ["M9", 4.16, 106.0], ["M9", 4.16, 144.0], ["M9", 4.16, 150.0],
+  ["M9", 4.16, 156.0], ["M9", 4.16, 194.0], ["M9", 4.16, 200.0],
+  ["M9", 4.16, 206.0], ["M9", 4.16, 244.0], ["M9", 47.36, 6.0],
+  ["M9", 47.36, 44.0], ["M9", 47.36, 50.0], ["M9", 47.36, 56.0],
+  ["M9", 47.36, 94.0], ["M9", 47.36, 100.0], ["M9", 47.36, 106.0],
+  ["M9", 47.36, 144.0], ["M9", 47.36, 150.0], ["M9", 47.36, 156.0],
+  ["M9", 47.36, 194.0], ["M9", 47.36, 200.0], ["M9", 47.36, 206.0],
+  ["M9", 47.36, 244.0], ["M9", 90.56, 6.0], ["M9", 90.56, 44.0],
+  ["M9", 90.56, 50.0], ["M9", 90.56, 56.0], ["M9", 90.56, 94.0],
+  ["M9", 90.56, 100.0], ["M9", 90.56, 106.0], ["M9", 90.56, 144.0],
+  ["M9", 90.56, 150.0], ["M9", 90.56, 156.0], ["M9", 90.56, 194.0],
+  ["M9", 90.56, 200.0], ["M9", 90.56, 206.0], ["M9", 90.56, 244.0],
+  ["M9", 155.36, 6.0], ["M9", 155.36, 44.0], ["M9", 155.36, 50.0],
+  ["M9", 155.36, 56.0], ["M9", 155.36, 94.0], ["M9", 155.36, 100.0],
+  ["M9", 155.36, 106.0], ["M9", 155.36, 144.0], ["M9", 155.36, 150.0],
+  ["M9", 155.36, 156.0], ["M9", 155.36, 194.0], ["M9", 155.36, 200.0],
+  ["M9", 155.36, 206.0], ["M9", 155.36, 244.0],
+]

@@ -1,0 +1,159 @@
+# Clock tree
+set build $::env(FLOW_BUILD)
+read_db $build/detail_place.odb
+source flow/libraries.tcl
+set block [ord::get_db_block]
+
+# estimate clock wires on the tree's layer
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# record the registers on the ungated core clock
+# A macro's clock pin is later joined to the leaf net of the nearest of these,
+# so it lands at the registers' latency and never behind a clock gate.
+set core_clock_net [[$block findBTerm clk_core] getNet]
+set free_registers {}
+foreach iterm [$core_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend free_registers $inst
+  }
+}
+puts "cts: [llength $free_registers] registers on the ungated core clock"
+
+# take the macros off the clock net
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# apart from the registers they talk to, so they join the register tree after.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# build both trees
+# Dummy loads are left out because the builder looks their inverter up in the
+# fast corner's library, which has no layout master, and stops (CTS-0118).
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# give each macro clock pin a buffer of its own, one level up the tree
+# A macro clock pin loads 25 fF, as much as some fifty flops, so a pin hung on
+# a register leaf arrived up to 150 ps after the registers and its inputs
+# missed hold. Its buffer is a copy of the leaf buffer of the nearest free
+# register, placed beside the pin and driven from the net one level above that
+# leaf buffer's input, so the macro is clocked a little ahead of the registers
+# around it and its input hold needs fewer buffers.
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+set macro_index 0
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best_distance 1e12
+  foreach inst $free_registers {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $inst
+    }
+  }
+  set leaf_buffer [driver_of [[$nearest findITerm CLK] getNet]]
+  set feed_net [[$leaf_buffer findITerm A] getNet]
+  set upper_buffer [driver_of $feed_net]
+  if {$upper_buffer ne "" && [string match BUF* [[$upper_buffer getMaster] getName]]} {
+    set feed_net [[$upper_buffer findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_index]
+  set net [odb::dbNet_create $block clknet_macro_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # place the buffer just outside the macro's keep-out, facing the pin
+  set macro_box [[$iterm getInst] getBBox]
+  set offset [expr {round(($::env(MACRO_KEEPOUT) + 1.0) * [$block getDbUnitsPerMicron])}]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr macro_index
+  puts [format "cts: %s/%s on %s, a %s fed from %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [[$leaf_buffer getMaster] getName] [$feed_net getName]]
+}
+
+# legalize the tree buffers
+detailed_placement
+write_db $build/cts_tree.odb
+
+# read the constraints again on the built tree
+# The port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+sta::redirect_file_begin $build/reports/cts_before_repair.txt
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+puts "hold violations [sta::endpoint_violation_count min]"
+sta::redirect_file_end
+
+# repair setup at the slow corner, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# count the hold buffers
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+
+sta::redirect_file_begin $build/reports/cts.txt
+puts "hold buffers $hold_buffers"
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+puts "setup violations [sta::endpoint_violation_count max]"
+puts "hold violations [sta::endpoint_violation_count min]"
+puts "slew and capacitance violations [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout}
+report_checks -path_delay min -group_path_count 5
+sta::redirect_file_end
+
+global_connect
+write_db $build/cts.odb
+write_verilog $build/cts.v
