@@ -451,17 +451,27 @@ Wide registers that load rarely are clock gated through ``clock_gate``. Its
 test enable is ``scan_en``, so every gated register shifts in the shift mode.
 Clock gates use integer-drive ``ICG`` cells, never SLVT.
 
-The pool, index and palette macros are clocked about 30 ps ahead of the
-registers around them. A macro input needs 50 ps of hold (55 ps with the
+The plan was to clock the pool, index and palette macros about 30 ps ahead of
+the registers around them. A macro input needs 50 ps of hold (55 ps with the
 derate, an estimate) plus 8 ps of uncertainty, which is 63 ps, against 40 to
-47 ps of flop clock-to-output at FF. Without the advance each of the about
-1,680 macro input pins would be short by 16 to 23 ps and need about two
-``BUFx2`` (some 3,400 cells), because the kit's hold buffers are banned. With
-it the margin is 7 to 14 ps before wire delay. The paths into the pool macros
-start at registers beside them in the channels and have about 700 ps of slack
-(estimate), so the 30 ps that they lose costs nothing, and the macro outputs
-gain it. The one tight path into a macro is the request port to the index
-address, which is budgeted with the advance below.
+47 ps of flop clock-to-output at FF, so without an advance each of the about
+1,680 macro input pins is short by 16 to 23 ps and needs about two ``BUFx2``,
+because the kit's hold buffers are banned.
+
+The tree is built as follows. The macro clock pins are taken off the clock
+net before the tree builder runs, because it would give them a tree of their
+own. A macro clock pin loads 25 fF, as much as some fifty flops, and a pin
+hung on a register leaf arrived up to 150 ps after the registers. Each macro
+clock pin therefore gets its own leaf buffer, of the same size as the leaf
+buffer of the nearest ungated register, placed beside the pin and driven from
+the net one level above that leaf buffer's input. In the tree of run
+``route-1`` the macro pins are clocked between 347 and 462 ps at SS (mean 416
+ps), against 352 to 529 ps for the registers (see the run record). The spread
+of the register tree is larger than the advance, so the advance is not met
+everywhere and the macro inputs are held by buffers from the hold repair.
+
+Timing is signed off on this one level. The block has no hardened partition,
+so there is no flat timing across a hierarchy to run.
 
 Floorplan
 ---------
@@ -558,6 +568,15 @@ palette macro, 15.5 mW in all, and the cell power from the workload run. A pool
 column carries 3 mW in 168 um, the densest load in the block, so the straps over
 the columns set the grid's pitch.
 
+The drop is analysed with the supply fed as the chip will feed it. The chip
+places flip-chip bumps over the block on a 50 um grid for each rail, VDD at
+(25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um from the die's lower left
+corner. A bump lands on the block's M9 straps of its rail within 11 um of its
+centre. The feed points in ``signoff/ibcref.toml`` follow from this rule, three
+points 6 um apart along each such strap, and the M9 straps of the grid (1.6 um
+wide at a pitch of 21.6 um for each rail). A chip with another bump pattern
+must repeat the analysis.
+
 Timing budgets
 --------------
 
@@ -644,13 +663,20 @@ every row. The script lists these cells apart, and the check reports them
 apart.
 
 The kit's hold buffers (``HB1xp67`` to ``HB4xp67``) fall under the drive rule,
-so hold is fixed with integer-drive buffers such as ``BUFx2``. The macro clock
-advance keeps their number small.
+so hold is fixed with integer-drive buffers such as ``BUFx2``. The clock tree
+of run ``route-1`` needed 10,274 of them, against the plan's 3,400, because its
+register latencies spread over about 180 ps (see the run record).
 
 Status
 ------
 
-RTL freeze is not declared yet. Until it is, the outline is not among the
-signoff limits, and the sizes above are the plan's estimates. The estimates
-that rest on the typical-only SRAM views are replaced by the figures of the
-first routed run.
+RTL freeze is not declared yet. The four-state simulation of the synthesized
+netlist (``make four-state``) calls for one more RTL change: the compressor's
+line fill count (``u_compressor.fill``) has no reset, and although its value at
+the first beat of a tile does not depend on its old value, the gate netlist
+feeds the unknown back to itself, so ``res_written`` and ``rc_tready`` become
+unknown after the first tile. The elaborated RTL passes the same simulation.
+A synchronous reset on that register is the fix, and freeze is declared once
+it has been made and the flow run again. The outline is not yet among the
+signoff limits. The estimates that rest on the typical-only SRAM views are
+replaced by the figures of the routed runs in ``runs/``.

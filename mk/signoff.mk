@@ -1,0 +1,17 @@
+# Full sign-off run
+
+SIGNOFF_OUT := build/signoff/ibcref
+
+# Every check runs even when one before it fails, and the target fails at the
+# end if any did, so one run gives the whole list of misses.
+.PHONY: signoff
+signoff: gds views
+	@failed=0; \
+	signoff run signoff/ibcref.toml --out $(SIGNOFF_OUT) -j $(THREADS) | tee $(SIGNOFF_OUT).log || failed=1; \
+	tail -n 1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed=1; \
+	$(MAKE) --no-print-directory check-cells || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_BUILD)/final.odb || failed=1; \
+	$(MAKE) --no-print-directory slvt-share NETLIST=$(FLOW_BUILD)/final.v || failed=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final.v || failed=1; \
+	$(MAKE) --no-print-directory four-state || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "signoff: every check passed"; else echo "signoff: some checks FAILED"; exit 1; fi
