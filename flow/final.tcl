@@ -1,6 +1,6 @@
 # Final database and routed timing
 set build $::env(FLOW_BUILD)
-read_db $build/eco.odb
+read_db $build/$::env(FINAL_SOURCE).odb
 global_connect
 
 # write the database before extraction, which drops the router's patches

@@ -124,8 +124,9 @@ DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=64 
 ECO_ENV = $(DETAIL_ROUTE_ENV) SETUP_MARGIN=0 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=20 \
   HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=8
 
-# final database and extraction
-FINAL_ENV = RCX_RULES=$(ASAP7)/rcx_patterns.rules
+# final database and extraction, from the ECO or straight from the route
+FINAL_SOURCE ?= eco
+FINAL_ENV = RCX_RULES=$(ASAP7)/rcx_patterns.rules FINAL_SOURCE=$(FINAL_SOURCE)
 
 # one OpenROAD stage: name, previous database or netlist, settings, extra inputs
 define openroad_stage
@@ -157,7 +158,7 @@ $(FLOW_BUILD)/detail_route.spef: $(FLOW_BUILD)/detail_route.odb flow/route_spef.
 	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/route_spef.log | tail -5; rm -f $@; exit 1; }
 
 $(eval $(call openroad_stage,eco,$(FLOW_BUILD)/detail_route.odb,$(ECO_ENV),flow/libraries.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/detail_route.spef))
-$(eval $(call openroad_stage,final,$(FLOW_BUILD)/eco.odb,$(FINAL_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+$(eval $(call openroad_stage,final,$(FLOW_BUILD)/$(FINAL_SOURCE).odb,$(FINAL_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 
 # GDS, streamed by KLayout with the platform's layer map
 # The technology file finds the LEFs relative to the DEF's folder, so it is

@@ -2,6 +2,9 @@
 include = "signoff/ibcref.limits.toml"
 design = "design.json"
 
+# about 90,000 instances after the clock tree and its hold repair
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
