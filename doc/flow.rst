@@ -28,31 +28,48 @@ Target                     What it does
 ``make check-cells``       Banned-cell check on every netlist present
 ``make check-floorplan``   Floorplan and scan targets on a placed database
                            (``CHECK_PLACED``, detailed placement by default)
+``make route``             Every stage to the final database
+``make gds``               The final GDS, streamed by KLayout
+``make views``             The hand-off views (see the integration notes)
+``make signoff``           GDS, views, the full signoff run and the project's
+                           own checks
+``make scan-shift``        Shift through every chain of a netlist (``NETLIST``)
+``make four-state``        Four-state simulation after reset in Icarus
+``make slvt-share``        SLVT share of a netlist (``NETLIST``)
 ``make build/flow/S.png``  Layout picture of stage ``S``
 ========================== =====================================================
 
-``make check-cells-selftest`` and ``make check-floorplan-selftest`` show that
-both checks fail on bad inputs from ``tests/cases``.
+Each check has a self-test (``make check-cells-selftest``,
+``check-floorplan-selftest``, ``slvt-share-selftest``, ``scan-shift-selftest``
+and ``four-state-selftest``) that shows it failing on a bad input from
+``tests/cases``.
 
 Stages
 ------
 
-=============== ================================================================
-Stage           Work
-=============== ================================================================
-``synth``       Yosys: RTL through ``read_slang``, flat synthesis, flops mapped
-                to LVT ``DFFHQN``, logic mapped by ABC to LVT and RVT cells at
-                SS for 1000 ps, never to a banned cell
-``floorplan``   Core size from the synthesized area, tracks, macros and pins
-                placed by query
-``pdn``         Supply grid from M1 to M9, macro connections
-``taps``        Well taps and end caps, rows cut around the macros
-``scan``        Scan flops, clock gate test enables, 16 chains stitched by
-                location
+================ ===============================================================
+Stage            Work
+================ ===============================================================
+``synth``        Yosys: RTL through ``read_slang``, flat synthesis, flops mapped
+                 to LVT ``DFFHQN``, logic mapped by ABC to LVT and RVT cells at
+                 SS for 1000 ps, never to a banned cell
+``floorplan``    Core size from the synthesized area, tracks, macros and pins
+                 placed by query
+``pdn``          Supply grid from M1 to M9, macro connections
+``taps``         Well taps and end caps, rows cut around the macros
+``scan``         Scan flops, clock gate test enables, 16 chains stitched by
+                 location
 ``global_place`` Timing-driven global placement
-``repair``      Port buffers, ``repair_design``, ``repair_timing`` at SS
+``repair``       Port buffers, ``repair_design``, ``repair_timing`` at SS
 ``detail_place`` Legal placement, reports and picture
-=============== ================================================================
+``cts``          Clock trees with the macro clock pins on buffers of their own,
+                 the constraints read again, setup and hold repair
+``global_route`` Routing on M2 to M7 and repair on the routed parasitics
+``detail_route`` Fillers and decaps, then detailed routing
+``eco``          Repair on extracted parasitics, only the touched nets routed
+                 again
+``final``        Final database, netlist, DEF and SPEF, routed timing report
+================ ===============================================================
 
 Approved cells
 --------------
@@ -101,14 +118,14 @@ Space under the pool     76.9 um
 Index stack              118.5 um of a 122.4 um half
 ======================== ==============================
 
-============================== ======================================
-Item                           Size
-============================== ======================================
-Pool macro ``fakeram_256x128`` 16.72 x 84.00 um, 8 of them
-Index macro ``fakeregfile_64x64`` 8.36 x 28.00 um, 4 of them
-Palette macro ``fakeram7_64x28`` 14.63 x 6.00 um
-Macro area :math:`A_m`         12,260 um2
-============================== ======================================
+================================== ==================================
+Item                               Size
+================================== ==================================
+Pool macro ``fakeram_256x128``     16.72 x 84.00 um, 8 of them
+Index macro ``fakeregfile_64x64``  8.36 x 28.00 um, 4 of them
+Palette macro ``fakeram7_64x28``   14.63 x 6.00 um
+Macro area :math:`A_m`             12,260 um2
+================================== ==================================
 
 The macros are placed by query, in name order within each master:
 
@@ -191,6 +208,28 @@ every port, repairs slew, capacitance and fanout, and then repairs setup at
 SS. Case analysis would hide ``scan_en`` from the first two steps and leave it
 driving every scan flop alone, so it is lifted for them and the constraints
 are read again before the setup repair. Every repair reads the dont-use list.
+
+Clock tree and routing
+----------------------
+
+The tree builder takes both clocks with LVT buffers (``BUFx4`` to ``BUFx12``),
+sink clusters of 20 within 50 um, and the clock wires estimated on M5. The
+SRAM clock pins are taken off the clock net first, because the tree builder
+would give them a tree of their own, and each is then given its own leaf
+buffer beside the pin, fed one level above the registers' leaf buffers (see the
+plan). The constraints are then read again with the tree built, so the port
+budgets count from the registers' mean clock arrival, and setup at SS and hold
+at SS and FF are repaired, with 10 ps of hold margin and integer-drive buffers
+only.
+
+Global routing uses M2 to M7 with the platform's 25% capacity reduction on
+each layer, and repairs slew, setup and hold on the routed parasitics before
+routing the changed nets again. Detailed routing places the fillers and decaps
+of every flavour first, then routes for up to 64 iterations. The ECO stage
+reads the extracted parasitics of the route (``flow/route_spef.tcl``), repairs
+at both corners, delays by buffers any register input whose hold the repair
+left, and routes again only the nets whose pins moved. ``FINAL_SOURCE``
+chooses whether the final stage reads the ECO's database or the route's.
 
 Checks
 ------

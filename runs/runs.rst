@@ -1,19 +1,29 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the SS corner
-with 5% derates, 10% on the SRAM macros, 30 ps of setup uncertainty and ideal
-clocks, from parasitics estimated from placement. Hold is at the FF corner with
-8 ps of uncertainty, before any clock tree or hold repair. Global routing and
-DRC have not been run yet, so those columns are empty.
+Each row is one run of the flow on the full design. Setup is at the SS corner
+with 5% derates, 10% on the SRAM macros and 30 ps of uncertainty. Hold is at
+the FF corner with 8 ps of uncertainty for ``place-1``, before any clock tree,
+and at both corners from the clock tree on. Up to detailed placement the
+clocks are ideal and the parasitics estimated from placement. From the clock
+tree on the clocks are propagated, with parasitics estimated from placement
+(``cts``) or from the global routes (``global route``). No run has reached
+extraction or DRC yet.
 
-=========== =============== ============== ========= ========= ======== ===== ==================
-Run         Stage reached   WNS (ps)       TNS (ps)  Hold (ps) Overflow DRC   Cell area (um2)
-=========== =============== ============== ========= ========= ======== ===== ==================
-``place-0`` global place    -148.2         -1,065    -45.8     not run  none  about 9,950
-``place-1`` global place    -135.5         -3,098    -26.3     not run  none  10,007 (synthesis)
-``place-1`` repair          +2.4           0         -40.0     not run  none
-``place-1`` detail place    +2.0           0         -40.2     not run  none  11,093
-=========== =============== ============== ========= ========= ======== ===== ==================
+=========== =============== ========= ========= ========= ======== ============== =====================
+Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC            Size
+=========== =============== ========= ========= ========= ======== ============== =====================
+``place-0`` global place    -148.2    -1,065    -45.8     not run  not run        about 9,950 um2
+``place-1`` global place    -135.5    -3,098    -26.3     not run  not run        10,007 um2 (synthesis)
+``place-1`` repair          +2.4      0         -40.0     not run  not run
+``place-1`` detail place    +2.0      0         -40.2     not run  not run        11,093 um2, 77,180
+                                                                                  instances
+``route-1`` cts             +1.9      0         -119.7    not run  not run        89,281 instances
+``route-1`` global route    -6.6      -66       -123.6    0        not run        90,578 instances
+``route-1`` detail route    not timed not timed not timed 0        39,157 router
+                                                                   markers after
+                                                                   the first
+                                                                   iteration
+=========== =============== ========= ========= ========= ======== ============== =====================
 
-Records: :doc:`place-1`, which also covers ``place-0``.
+Records: :doc:`place-1`, which also covers ``place-0``, and :doc:`route-1`.

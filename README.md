@@ -12,66 +12,89 @@ that is no longer resident. The block also keeps the palette predictor
 snapshot for wavefront restart. It is one flat block on ASAP7, built only from
 the yield-approved cell list, for a 1.0 GHz core clock.
 
-![Placed layout](runs/place-1/layout.png)
+![Layout after global routing, run route-1](runs/route-1/layout.png)
 
 ## Status
 
-The design is not signed off. It is at its first milestone: the specification,
-the protocol and reference models, the full RTL and its testbench, the
-constraints, and the flow from synthesis to detailed placement on the designed
-floorplan. The clock tree, routing, GDS and the full signoff run have not been
-done yet.
+The design is not signed off. The flow runs from synthesis through the clock
+tree and global routing (run `route-1`), and detailed routing has been started
+but has not converged. No final database, GDS, extraction or full signoff run
+exists yet, so every timing figure below is an estimate from placement or
+global-route parasitics and from the typical-only SRAM views with a 10%
+derate. RTL freeze is not declared: the four-state simulation calls for one
+more RTL change (see below).
 
 Closed:
 - The testbench passes all eleven runs on the RTL and on the RTL as synthesis
-  reads it, with the fixed latency and both fetch intervals at their targets.
-- Line and branch coverage and the mutant check pass.
-- Placed setup timing at SS meets 1.0 GHz with ideal clocks, and the placed
-  design meets the floorplan, scan and approved-cell targets.
+  reads it, with the fixed latency and both fetch intervals at their targets,
+  and every protocol-model counterexample has a bench case.
+- Line and branch coverage and the mutant check pass, and both are in CI.
+- The scan chains shift correctly in simulation on the placed netlist.
+- Global routing has no overflow.
 
 Open:
-- Hold at FF on the macro inputs (-40.2 ps before any clock tree), for the
-  clock-tree run.
-- The request path from `req_x` to the index macro address has 2.0 ps of setup
-  slack, no margin for the clock tree.
-- Clock tree, routing, GDS, IR drop, power, DRC, LVS and every other check of
-  the full signoff run.
-- The size is 1.5 times the planned 50,000 instances. The plan now gives the
-  measured size and why two decoders a lane stay.
+- Detailed routing left 39,157 router markers after its first iteration
+  (50 minutes, 34 GB) and was still running when these figures were taken.
+- The clock tree spreads the register latencies over about 180 ps at SS, the
+  request registers and the palette read-out registers arrive 100 to 130 ps
+  after the mean, and hold repair needed 10,274 buffers, three times the
+  plan's estimate (review finding R7). Hold at the request registers is
+  -123.6 ps after global routing.
+- Setup is 6.6 ps short after global routing, on the request path to the
+  index macro address.
+- The four-state simulation fails on the synthesized netlist: the compressor's
+  fill count has no reset, and the netlist carries its unknown into
+  `res_written` and `rc_tready`. A synchronous reset is the fix, which is the
+  last RTL change before freeze.
+- The ECO and final stages, the GDS, the hand-off views from a routed database,
+  power, IR drop, DRC, LVS and every other check of the full signoff run.
+  There is no flat timing across a hierarchy to run, because the design is one
+  level.
+- The size is 1.5 times the planned 50,000 instances at synthesis, and 90,578
+  instances after global routing. The plan gives the measured size and why
+  two decoders a lane stay.
 - Two mutants survive (listed in `doc/verification.rst`).
+- CI takes about 37 minutes against the 20-minute aim, most of it in timing
+  driven global placement.
 
 Figures come from the runs named in the table. The bench, coverage and mutant
 figures are from `signoff run signoff/ibcref.toml --only
-lock,design,bench,coverage,mutants` on commit `a0cf49a`. The placement
-figures are from run `place-1` (commit `87c5e39`, record in
-`runs/place-1.rst`). Timing rests on the typical-only SRAM views with a 10%
-derate and on parasitics estimated from placement, so it is an estimate.
+lock,design,bench,coverage,mutants` on commit `82156c6`. The placement
+figures are from run `place-1` (commit `87c5e39`, `runs/place-1.rst`), the
+clock-tree and routing figures from run `route-1` (flow of commit `69b383d`,
+`runs/route-1.rst`), the scan shift from `make scan-shift` on the placed
+netlist of `place-1`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.0 GHz, slack >= 0 | +2.0 ps WNS, 0 TNS (ideal clocks, placement) | place-1 |
-| Hold at FF | slack >= 0 | -40.2 ps on macro inputs, before the clock tree | place-1 |
-| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | bench, a0cf49a |
-| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | bench, a0cf49a |
-| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | bench, a0cf49a |
-| Coverage of lines and branches | 90% | 99.6% and 98.9% | signoff, a0cf49a |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff, a0cf49a |
-| Placed instances | about 50,000 | 77,180 (69,789 after synthesis) | place-1 |
+| Core clock, setup at SS | 1.0 GHz, slack >= 0 | -6.6 ps WNS, -66 ps TNS (global route, propagated clocks) | route-1 |
+| Hold at SS and FF | slack >= 0 | -123.6 ps, 32 endpoints (global route) | route-1 |
+| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | bench, 82156c6 |
+| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | bench, 82156c6 |
+| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | bench, 82156c6 |
+| Coverage of lines and branches | 90% | 99.8% and 99.6% | signoff, 82156c6 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff, 82156c6 |
+| Placed instances | about 50,000 | 77,180 placed, 90,578 after the tree and global routing | place-1, route-1 |
 | Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | place-1 |
-| SLVT share of instances | at most 28% | 0.1% | place-1 |
-| Banned cells, synthesis to placement | none | none | place-1 |
-| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops | place-1 |
+| SLVT share of instances | at most 28% | 0.2% (126 of 81,715 cells) | route-1, global route |
+| Banned cells, synthesis to global route | none | none | route-1 |
+| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes | place-1 |
+| No control output unknown after reset | four-state simulation | fails on the synthesized netlist | synth of 3225b2d |
 | Static IR drop | 3% per rail | not run | |
-| Signals on M1 to M7, M8 and M9 for power | as stated | set in the flow, not routed yet | |
+| Signals on M1 to M7, M8 and M9 for power | as stated | global routes on M2 to M7 | route-1 |
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The checks that CI runs: signoff's lock, design, bench, coverage and mutants; the model tests; the self-tests of the banned-cell and floorplan checks; the flow to global placement with its checks and `signoff run --early` |
+| `make test` | The checks that CI runs: signoff's lock, design, bench, coverage and mutants; the model tests; the self-tests of the banned-cell, SLVT and floorplan checks; the flow to global placement with its checks, the SLVT share and `signoff run --early` |
 | `make model` | The two protocol models under rumur (about 6 minutes, outside CI) |
 | `make place` | The flow from synthesis to detailed placement, one database a stage under `build/flow/` |
 | `make check-cells` | The banned-cell check on every netlist that has been built |
+| `make route`, `make gds` | The flow on to the final database and its GDS |
+| `make views` | The hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) |
+| `make signoff` | GDS and views, the full signoff run and the project's own checks |
+| `make scan-shift`, `make four-state` | The scan shift and four-state simulations |
 
 The documents are in `doc/` (reStructuredText): the interface specification
 that verification works from, the plan with its floorplan, clocking and
@@ -83,6 +106,6 @@ records and layout pictures.
 
 The project needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off, together with Yosys with `read_slang`, OpenROAD,
-Verilator, Python 3 with the `klayout` module (`$PYTHON_EXE`), the ORFS ASAP7
+Verilator, Icarus Verilog, KLayout, Python 3 with the `klayout` module (`$PYTHON_EXE`), the ORFS ASAP7
 platform in `$FLOW_HOME`, and `rumur` (Debian package) for `make model`.
 pytest is not installed on the machine, so the model tests use `unittest`.
