@@ -670,13 +670,16 @@ register latencies spread over about 180 ps (see the run record).
 Status
 ------
 
-RTL freeze is not declared yet. The four-state simulation of the synthesized
-netlist (``make four-state``) calls for one more RTL change: the compressor's
-line fill count (``u_compressor.fill``) has no reset, and although its value at
-the first beat of a tile does not depend on its old value, the gate netlist
-feeds the unknown back to itself, so ``res_written`` and ``rc_tready`` become
-unknown after the first tile. The elaborated RTL passes the same simulation.
-A synchronous reset on that register is the fix, and freeze is declared once
-it has been made and the flow run again. The outline is not yet among the
-signoff limits. The estimates that rest on the typical-only SRAM views are
-replaced by the figures of the routed runs in ``runs/``.
+RTL freeze is declared at the commit that adds a synchronous reset to the
+compressor's fill count (``u_compressor.fill``), the last RTL change. The
+four-state simulation of the synthesized netlist (``make four-state``) had
+shown ``res_written`` and ``rc_tready`` unknown after the first tile: the
+count's value at the first beat of a tile is never used, but the gate netlist
+fed its unknown back to itself. With the reset the simulation passes on the
+synthesized netlist. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded in ``runs/``.
+
+Run ``route-1`` was made on the RTL before this change (commit ``3225b2d``).
+The outline is not yet among the signoff limits. The estimates that rest on
+the typical-only SRAM views are replaced by the figures of the routed runs in
+``runs/``.

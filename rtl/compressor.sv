@@ -187,8 +187,12 @@ module compressor
   // place the field after those of the earlier sub-blocks
   assign start = (number_2 == 3'd0) ? 6'd0 : fill;
 
+  // Reset the fill count although its value at beat 0 is never used, because
+  // the gate netlist otherwise carries an unknown from it into the line valids.
   always_ff @(posedge clk_core) begin
-    if (advance && valid_2 && kind_2 == EVENT_TILE) begin
+    if (core_reset) begin
+      fill <= 6'd0;
+    end else if (advance && valid_2 && kind_2 == EVENT_TILE) begin
       fill <= start + {2'b00, units};
     end
   end
