@@ -21,8 +21,9 @@ tree and global routing (run `route-1`), and detailed routing has been started
 but has not converged. No final database, GDS, extraction or full signoff run
 exists yet, so every timing figure below is an estimate from placement or
 global-route parasitics and from the typical-only SRAM views with a 10%
-derate. RTL freeze is not declared: the four-state simulation calls for one
-more RTL change (see below).
+derate. RTL freeze is declared at commit `a375cc4`, which added the last RTL
+change, a reset that the four-state simulation called for. Run `route-1` was
+made on the RTL before it (commit `3225b2d`).
 
 Closed:
 - The testbench passes all eleven runs on the RTL and on the RTL as synthesis
@@ -31,6 +32,8 @@ Closed:
 - Line and branch coverage and the mutant check pass, and both are in CI.
 - The scan chains shift correctly in simulation on the placed netlist.
 - Global routing has no overflow.
+- No control output is unknown after reset in the four-state simulation of the
+  synthesized netlist (after the reset of the compressor's fill count).
 
 Open:
 - Detailed routing left 39,157 router markers after its first iteration
@@ -42,10 +45,6 @@ Open:
   -123.6 ps after global routing.
 - Setup is 6.6 ps short after global routing, on the request path to the
   index macro address.
-- The four-state simulation fails on the synthesized netlist: the compressor's
-  fill count has no reset, and the netlist carries its unknown into
-  `res_written` and `rc_tready`. A synchronous reset is the fix, which is the
-  last RTL change before freeze.
 - The ECO and final stages, the GDS, the hand-off views from a routed database,
   power, IR drop, DRC, LVS and every other check of the full signoff run.
   There is no flat timing across a hierarchy to run, because the design is one
@@ -59,7 +58,7 @@ Open:
 
 Figures come from the runs named in the table. The bench, coverage and mutant
 figures are from `signoff run signoff/ibcref.toml --only
-lock,design,bench,coverage,mutants` on commit `82156c6`. The placement
+lock,design,bench,coverage,mutants` on commit `a375cc4`. The placement
 figures are from run `place-1` (commit `87c5e39`, `runs/place-1.rst`), the
 clock-tree and routing figures from run `route-1` (flow of commit `69b383d`,
 `runs/route-1.rst`), the scan shift from `make scan-shift` on the placed
@@ -69,17 +68,17 @@ netlist of `place-1`.
 | --- | --- | --- | --- |
 | Core clock, setup at SS | 1.0 GHz, slack >= 0 | -6.6 ps WNS, -66 ps TNS (global route, propagated clocks) | route-1 |
 | Hold at SS and FF | slack >= 0 | -123.6 ps, 32 endpoints (global route) | route-1 |
-| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | bench, 82156c6 |
-| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | bench, 82156c6 |
-| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | bench, 82156c6 |
-| Coverage of lines and branches | 90% | 99.8% and 99.6% | signoff, 82156c6 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff, 82156c6 |
+| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | bench, a375cc4 |
+| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | bench, a375cc4 |
+| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | bench, a375cc4 |
+| Coverage of lines and branches | 90% | 99.8% and 99.6% | signoff, a375cc4 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff, a375cc4 |
 | Placed instances | about 50,000 | 77,180 placed, 90,578 after the tree and global routing | place-1, route-1 |
 | Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | place-1 |
 | SLVT share of instances | at most 28% | 0.2% (126 of 81,715 cells) | route-1, global route |
 | Banned cells, synthesis to global route | none | none | route-1 |
 | Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes | place-1 |
-| No control output unknown after reset | four-state simulation | fails on the synthesized netlist | synth of 3225b2d |
+| No control output unknown after reset | four-state simulation | passes on the synthesized netlist (failed before the last RTL change) | make four-state, a375cc4 |
 | Static IR drop | 3% per rail | not run | |
 | Signals on M1 to M7, M8 and M9 for power | as stated | global routes on M2 to M7 | route-1 |
 
