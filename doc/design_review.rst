@@ -103,8 +103,14 @@ protocol models that ``make model`` runs.
      - The macros are clocked about 30 ps ahead of their registers, which the
        paths into the macros can afford. The budgets keep room for the buffers
        until the first clock tree.
-     - Clock tree run: hold at FF on every macro input pin and the number of
-       hold buffers, recorded in the run records
+     - Clock tree run ``route-1``: each macro clock pin has its own buffer one
+       level up the register tree, which clocks the macros at 347 to 462 ps
+       against 352 to 529 ps for the registers, so the advance is not met
+       everywhere. Hold repair needed 10,274 buffers. After global routing 8
+       macro inputs (index read addresses, which share the setup-critical
+       request path, and three pool write-data bits) are still among the 27
+       hold misses, estimated from placement parasitics. Open until the tree
+       spreads less
    * - R8
      - medium
      - Read by name, the fractional-drive rule also bans ``FILLERxp5``, the

@@ -6,8 +6,8 @@ global routing into detailed routing, on the RTL of commit ``3225b2d`` and the
 flow scripts of commit ``69b383d`` (``make detail_route``), with 8 OpenROAD
 threads. It is the first pass beyond placement and was run to give the closure
 work a measured start. It did not reach the final database: detailed routing
-was still in its second iteration when the results below were recorded, so no
-GDS, extraction or full signoff run comes from it.
+was stopped in its third iteration with 5,970 violations left, so no GDS,
+extraction or full signoff run comes from it.
 
 Clock tree
 ----------
@@ -136,8 +136,21 @@ on 8 threads and 33.7 GB, and left 39,157 violations, most of them on M2:
    Short              0   2895    105   1121     26    267
    eolKeepOut         0  13527      0   1545      0    786
 
-The second iteration had run for over 90 minutes at about 38 GB when this
-record was written.
+The second iteration took 62 minutes (peak 39.8 GB) and left 7,685
+violations. The third was at 80% with 5,970 after 32 minutes when the run was
+stopped, 3 hours 20 minutes after detailed routing began, to keep the
+session's time for the checks. At that rate the route would have needed
+several more hours, so the fill and the violations on M2 must be dealt with
+before the next detailed route.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 7685.
+   [INFO DRT-0267] cpu time = 07:59:29, elapsed time = 01:02:04, memory = 37050.00 (MB), peak = 39789.98 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 80% with 5970 violations.
+       elapsed time = 00:32:11, memory = 37688.47 (MB).
 
 Results
 -------

@@ -20,9 +20,10 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
                                                                                   instances
 ``route-1`` cts             +1.9      0         -119.7    not run  not run        89,281 instances
 ``route-1`` global route    -6.6      -66       -123.6    0        not run        90,578 instances
-``route-1`` detail route    not timed not timed not timed 0        39,157 router
-                                                                   markers after
-                                                                   the first
+``route-1`` detail route    not timed not timed not timed 0        5,970 router
+                                                                   markers when
+                                                                   stopped in the
+                                                                   third
                                                                    iteration
 =========== =============== ========= ========= ========= ======== ============== =====================
 

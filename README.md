@@ -17,8 +17,8 @@ the yield-approved cell list, for a 1.0 GHz core clock.
 ## Status
 
 The design is not signed off. The flow runs from synthesis through the clock
-tree and global routing (run `route-1`), and detailed routing has been started
-but has not converged. No final database, GDS, extraction or full signoff run
+tree and global routing (run `route-1`). Detailed routing was stopped after
+3 hours 20 minutes in its third iteration, with 5,970 violations left. No final database, GDS, extraction or full signoff run
 exists yet, so every timing figure below is an estimate from placement or
 global-route parasitics and from the typical-only SRAM views with a 10%
 derate. RTL freeze is declared at commit `a375cc4`, which added the last RTL
@@ -36,8 +36,10 @@ Closed:
   synthesized netlist (after the reset of the compressor's fill count).
 
 Open:
-- Detailed routing left 39,157 router markers after its first iteration
-  (50 minutes, 34 GB) and was still running when these figures were taken.
+- Detailed routing does not converge in useful time: 39,157 violations after
+  its first iteration (50 minutes, 34 GB), 7,685 after the second (62 minutes)
+  and 5,970 when stopped. The fillers placed before routing and the M2
+  violations in the crowded channels come first in the next run.
 - The clock tree spreads the register latencies over about 180 ps at SS, the
   request registers and the palette read-out registers arrive 100 to 130 ps
   after the mean, and hold repair needed 10,274 buffers, three times the
