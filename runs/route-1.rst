@@ -118,6 +118,11 @@ after the mean:
           -395.70   data arrival time
           -123.57   slack (VIOLATED)
 
+``signoff run signoff/ibcref.toml --early`` on the global-route database
+passes its placement, constrained, exceptions and sdc checks (62,958 timed
+endpoints, 16 exceptions covering 704 endpoints). It times with ideal clocks
+and no parasitics, as an early run does.
+
 Detailed routing
 ----------------
 

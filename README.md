@@ -55,8 +55,9 @@ Open:
   instances after global routing. The plan gives the measured size and why
   two decoders a lane stay.
 - Two mutants survive (listed in `doc/verification.rst`).
-- CI takes about 37 minutes against the 20-minute aim, most of it in timing
-  driven global placement.
+- CI takes about 33 minutes against the 20-minute aim (1,968 s for `.ci/run`
+  in a clean clone of commit `106161f`), 28 of them in the flow to global
+  placement, most of that in timing-driven global placement.
 
 Figures come from the runs named in the table. The bench, coverage and mutant
 figures are from `signoff run signoff/ibcref.toml --only
