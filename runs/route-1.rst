@@ -145,8 +145,13 @@ The second iteration took 62 minutes (peak 39.8 GB) and left 7,685
 violations. The third was at 80% with 5,970 after 32 minutes when the run was
 stopped, 3 hours 20 minutes after detailed routing began, to keep the
 session's time for the checks. At that rate the route would have needed
-several more hours, so the fill and the violations on M2 must be dealt with
-before the next detailed route.
+several more hours.
+
+A second detailed route of the same global routes, without the fillers and on
+6 threads, was stopped after 55 minutes still in its first iteration, at
+30.6 GB. The fillers are therefore not what makes the router slow and large.
+The violations on M2 in the crowded channels, and the 11,500 hold buffers in
+them, are what the next run must address first.
 
 .. code-block:: text
 
@@ -191,9 +196,9 @@ What follows
 - Fewer hold buffers follow from the same fix. 10,274 of them, three times the
   plan's estimate, also crowd the channels in which detailed routing is
   slowest.
-- Detailed routing must converge in less than an hour. The fillers go back to
-  after routing, so that the router does not carry 119,000 more instances, and
-  the M2 end-of-line and short violations are to be read by region before the
-  next run.
+- Detailed routing must converge in less than an hour. Leaving the fillers
+  out did not speed up its first iteration, so the M2 end-of-line and short
+  violations are to be read by region, against the cell density of the
+  channels, before the next run.
 - The ECO stage (``flow/eco.tcl``) and the final stage are written but have
   not run, because no routed database exists yet.

@@ -38,7 +38,7 @@ Closed:
 Open:
 - Detailed routing does not converge in useful time: 39,157 violations after
   its first iteration (50 minutes, 34 GB), 7,685 after the second (62 minutes)
-  and 5,970 when stopped. The fillers placed before routing and the M2
+  and 5,970 when stopped. A run without the fillers was no faster, so the M2
   violations in the crowded channels come first in the next run.
 - The clock tree spreads the register latencies over about 180 ps at SS, the
   request registers and the palette read-out registers arrive 100 to 130 ps
