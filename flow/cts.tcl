@@ -103,8 +103,41 @@ foreach iterm $macro_clock_pins {
     [[$iterm getMTerm] getName] [$buffer getName] [[$leaf_buffer getMaster] getName] [$feed_net getName]]
 }
 
+# delay the clock of the pool write registers
+# Their data goes only to the pool macros' write inputs, which need 50 ps of
+# hold, and the gated write tree reached them no later than the macro clock.
+# A few buffers after each write gate clock them about 40 ps after the macros
+# at the fast corner, which leaves their setup of some 800 ps nearly whole.
+set delay_master [[ord::get_db] findMaster $::env(WRITE_CLOCK_DELAY_CELL)]
+foreach gate [$block getInsts] {
+  if {![string match $::env(WRITE_CLOCK_GATES) [$gate getName]]} {
+    continue
+  }
+  set gated_pin [$gate findITerm GCLK]
+  set gated_net [$gated_pin getNet]
+  lassign [$gate getLocation] x y
+  $gated_pin disconnect
+  set load_net $gated_net
+  for {set stage 0} {$stage < $::env(WRITE_CLOCK_DELAY_STAGES)} {incr stage} {
+    set buffer [odb::dbInst_create $block $delay_master "[$gate getName]_delay_$stage"]
+    set net [odb::dbNet_create $block "[$gated_net getName]_delay_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $load_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set load_net $net
+  }
+  $gated_pin connect $load_net
+  puts "cts: [$gate getName] delayed by $::env(WRITE_CLOCK_DELAY_STAGES) $::env(WRITE_CLOCK_DELAY_CELL)"
+}
+
 # legalize the tree buffers
 detailed_placement
+
+# stitch the scan chains again by clock leaf
+source flow/scan_reorder.tcl
+scan_reorder $block $::env(SCAN_CHAINS) $::env(SCAN_RECON_CHAINS) $::env(SCAN_SYNC_FIRST_STAGE)
 write_db $build/cts_tree.odb
 
 # read the constraints again on the built tree

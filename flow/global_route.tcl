@@ -6,8 +6,13 @@ source flow/libraries.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# route with the platform's capacity reduction on every signal layer
+# route with the platform's capacity reduction, more on the lowest layers
+# M2 and M3 also carry the cells' pin access, and the detailed router spent
+# most of its time on M2 end-of-line and short markers in the channels.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT_LOW) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # repair on the routed parasitics

@@ -93,11 +93,12 @@ PDN_ENV =
 # taps
 TAPS_ENV = TAP_DISTANCE=25 TAP_CELL=TAPCELL_ASAP7_75t_R
 
-# scan
-SCAN_ENV = SCAN_CHAINS=16 SCAN_RECON_CHAINS=1 SCAN_SYNC_FIRST_STAGE=first_stage SCAN_STRIP=10 PLACE_DENSITY=0.60
+# scan, with the chains stitched again after the clock tree
+SCAN_SETTINGS := SCAN_CHAINS=16 SCAN_RECON_CHAINS=1 SCAN_SYNC_FIRST_STAGE=first_stage
+SCAN_ENV = $(SCAN_SETTINGS) SCAN_STRIP=10 PLACE_DENSITY=0.60
 
 # global placement
-GLOBAL_PLACE_ENV = PLACE_DENSITY=0.60
+GLOBAL_PLACE_ENV = PLACE_DENSITY=0.50
 
 # repair
 REPAIR_ENV = SETUP_MARGIN=0
@@ -109,10 +110,12 @@ DETAIL_PLACE_ENV =
 CTS_ENV = CLOCK_WIRE_LAYER=M5 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=50 \
-  SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
+  SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
+  WRITE_CLOCK_GATES="*u_pool_bank.u_write_gate.u_cell" WRITE_CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L WRITE_CLOCK_DELAY_STAGES=3 \
+  $(SCAN_SETTINGS)
 
-# global routing, with the platform's capacity reduction
-GLOBAL_ROUTE_ENV = CLOCK_WIRE_LAYER=M5 ROUTING_ADJUSTMENT=0.25 SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
+# global routing, with the platform's capacity reduction and more on M2 and M3
+GLOBAL_ROUTE_ENV = CLOCK_WIRE_LAYER=M5 ROUTING_ADJUSTMENT=0.25 ROUTING_ADJUSTMENT_LOW="M2 0.5 M3 0.4" SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
 
 # fill and detailed routing
 # Each flavour needs its own fillers, because a filler must carry the implant
@@ -147,7 +150,7 @@ $(eval $(call openroad_stage,scan,$(FLOW_BUILD)/taps.odb,$(SCAN_ENV)))
 $(eval $(call openroad_stage,global_place,$(FLOW_BUILD)/scan.odb,$(GLOBAL_PLACE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,repair,$(FLOW_BUILD)/global_place.odb,$(REPAIR_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,detail_place,$(FLOW_BUILD)/repair.odb,$(DETAIL_PLACE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
-$(eval $(call openroad_stage,cts,$(FLOW_BUILD)/detail_place.odb,$(CTS_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+$(eval $(call openroad_stage,cts,$(FLOW_BUILD)/detail_place.odb,$(CTS_ENV),flow/libraries.tcl flow/scan_reorder.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,global_route,$(FLOW_BUILD)/cts.odb,$(GLOBAL_ROUTE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,detail_route,$(FLOW_BUILD)/global_route.odb,$(DETAIL_ROUTE_ENV)))
 
