@@ -63,7 +63,8 @@ Stage            Work
 ``repair``       Port buffers, ``repair_design``, ``repair_timing`` at SS
 ``detail_place`` Legal placement, reports and picture
 ``cts``          Clock trees with the macro clock pins on buffers of their own,
-                 the constraints read again, setup and hold repair
+                 the pool write clocks delayed, the chains stitched again by
+                 clock leaf, the constraints read again, setup and hold repair
 ``global_route`` Routing on M2 to M7 and repair on the routed parasitics
 ``detail_route`` Fillers and decaps, then detailed routing
 ``eco``          Repair on extracted parasitics, only the touched nets routed
@@ -198,12 +199,17 @@ clock domain is ordered in 10 um strips of alternating direction and cut into
 chains of nearly equal length. Chains 0 to 14 are in ``clk_core`` and chain 15
 is in ``clk_recon``, as the shift constraints expect. Each synchronizer's two
 stages stay together in a chain, so no chain ends on a first stage. SDFH has
-only QN, so every chain inverts at each flop.
+only QN, so every chain inverts at each flop. The clock tree stage stitches
+the chains again, as described below.
 
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.60. Repair buffers
+Global placement is timing driven at a target density of 0.50. At 0.60 the
+cells filled the pool channels and the west band to the target while about a
+third of the free area stayed empty, and the hold buffers added later made the
+channels hard to route. The scan stage's rough placement keeps 0.60, since it
+only orders the chains. Repair buffers
 every port, repairs slew, capacitance and fanout, and then repairs setup at
 SS. Case analysis would hide ``scan_en`` from the first two steps and leave it
 driving every scan flop alone, so it is lifted for them and the constraints
@@ -222,13 +228,33 @@ budgets count from the registers' mean clock arrival, and setup at SS and hold
 at SS and FF are repaired, with 10 ps of hold margin and integer-drive buffers
 only.
 
+Two changes after the tree cut the hold buffers. First, the write-data
+registers of each pool bank sit behind the bank's write gate and reached the
+macros no later than the macro clock, while the macro's write inputs need
+50 ps of hold. Three ``BUFx4`` after each pool write gate clock those
+registers about 40 ps after the macros at FF. Their only loads are the macro
+inputs, with some 800 ps of setup slack. Second, the chains stitched before
+the tree changed leaf net at almost every hop, and each hop into a later leaf
+needed hold buffers. ``flow/scan_reorder.tcl`` groups each domain's flops by
+clock net, gives each chain a vertical band of whole groups from west to east,
+and walks the band north on its west half and back south on its east half, so
+both ends of a chain lie near its ports on the south edge. Chain membership,
+the domains and the synchronizer pairs are kept. On the tree of run route-1,
+before repair, this cut the scan-input hold misses from 1,483 to 258 and the
+chain wire from 69 mm to 43 mm, and the pool write delay met all but one of
+the 792 write-input hold misses.
+
 Global routing uses M2 to M7 with the platform's 25% capacity reduction on
-each layer, and repairs slew, setup and hold on the routed parasitics before
-routing the changed nets again. Detailed routing places the fillers and decaps
-of every flavour first, then routes for up to 64 iterations. The ECO stage
+M4 to M7, and 50% on M2 and 40% on M3, which also carry the cells' pin access.
+Detailed routing of run route-1 spent most of its time on M2 end-of-line and
+short markers. The stage then repairs slew, setup and hold on the routed
+parasitics and routes the changed nets again. Detailed routing places the fillers and decaps
+of every flavour first, then routes for 8 iterations and saves the database
+with whatever markers are left. The ECO stage
 reads the extracted parasitics of the route (``flow/route_spef.tcl``), repairs
 at both corners, delays by buffers any register input whose hold the repair
-left, and routes again only the nets whose pins moved. ``FINAL_SOURCE``
+left, and routes again the nets whose pins moved, for up to 64 iterations, which
+also clears the markers left by the first route. ``FINAL_SOURCE``
 chooses whether the final stage reads the ECO's database or the route's.
 
 Checks

@@ -445,7 +445,9 @@ output, so every flop on a chain inverts the shifted value, and the shift
 simulation and the test patterns must count the inversions. There are 16
 chains, each within one clock domain, so no lockup latch is needed. No chain
 ends on the first stage of a synchronizer. The chains are stitched by the flow
-and their lengths come from scan insertion.
+and their lengths come from scan insertion. After the clock tree the flow
+stitches each chain again by clock leaf, so the order of flops on a chain is
+known only from the final netlist.
 
 Wide registers that load rarely are clock gated through ``clock_gate``. Its
 test enable is ``scan_en``, so every gated register shifts in the shift mode.

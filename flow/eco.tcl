@@ -85,7 +85,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -save_guide_updates -verbose 1
 
 global_connect

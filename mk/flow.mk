@@ -121,10 +121,15 @@ GLOBAL_ROUTE_ENV = CLOCK_WIRE_LAYER=M5 ROUTING_ADJUSTMENT=0.25 ROUTING_ADJUSTMEN
 # Each flavour needs its own fillers, because a filler must carry the implant
 # of the cells beside it.
 FILL_CELLS := $(foreach vt,$(FLOW_VT),$(foreach c,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(c)_ASAP7_75t_$(vt)))
-DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=64 FILL_CELLS="$(FILL_CELLS)"
+# The routing stages run alone on the machine, so they take 14 of the 15 cores.
+THREADS_detail_route := 14
+THREADS_eco := 14
+# The first route stops after 8 iterations and saves its database, and the ECO
+# stage's route goes on clearing what is left.
+DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=8 FILL_CELLS="$(FILL_CELLS)"
 
 # timing ECO on the routed database
-ECO_ENV = $(DETAIL_ROUTE_ENV) SETUP_MARGIN=0 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=20 \
+ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=64 FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=0 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=20 \
   HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=8
 
 # final database and extraction, from the ECO or straight from the route
@@ -137,7 +142,7 @@ $(FLOW_BUILD)/$(1).hash: $(2) FORCE
 	$$(call stage_hash,flow/$(1).tcl $(2) $(4),$(FLOW_ENV) $(3))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	@echo "flow: running $(1)"
-	@env $(FLOW_ENV) $(3) $(OPENROAD) -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > /dev/null \
+	@env $(FLOW_ENV) $(3) openroad -no_init -no_splash -threads $$(or $$(THREADS_$(1)),$$(THREADS)) -exit -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > /dev/null \
 	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/$(1).log | tail -5; exit 1; }
 .PHONY: $(1)
 $(1): $(FLOW_BUILD)/$(1).odb

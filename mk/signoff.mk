@@ -6,7 +6,7 @@ SIGNOFF_OUT := build/signoff/ibcref
 # end if any did, so one run gives the whole list of misses.
 .PHONY: signoff
 signoff: gds views
-	@failed=0; \
+	@mkdir -p $(dir $(SIGNOFF_OUT)); failed=0; \
 	signoff run signoff/ibcref.toml --out $(SIGNOFF_OUT) -j $(THREADS) | tee $(SIGNOFF_OUT).log || failed=1; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed=1; \
 	$(MAKE) --no-print-directory check-cells || failed=1; \
