@@ -249,7 +249,7 @@ M4 to M7, and 50% on M2 and 40% on M3, which also carry the cells' pin access.
 Detailed routing of run route-1 spent most of its time on M2 end-of-line and
 short markers. The stage then repairs slew, setup and hold on the routed
 parasitics and routes the changed nets again. Detailed routing places the fillers and decaps
-of every flavour first, then routes for 8 iterations and saves the database
+of every flavour first, then routes for 3 iterations and saves the database
 with whatever markers are left. The ECO stage
 reads the extracted parasitics of the route (``flow/route_spef.tcl``), repairs
 at both corners, delays by buffers any register input whose hold the repair

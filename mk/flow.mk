@@ -124,9 +124,9 @@ FILL_CELLS := $(foreach vt,$(FLOW_VT),$(foreach c,FILLERxp5 FILLER DECAPx1 DECAP
 # The routing stages run alone on the machine, so they take 14 of the 15 cores.
 THREADS_detail_route := 14
 THREADS_eco := 14
-# The first route stops after 8 iterations and saves its database, and the ECO
-# stage's route goes on clearing what is left.
-DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=8 FILL_CELLS="$(FILL_CELLS)"
+# The first route stops after 3 iterations, about 100 minutes here, and saves
+# its database, and the ECO stage's route goes on clearing what is left.
+DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=3 FILL_CELLS="$(FILL_CELLS)"
 
 # timing ECO on the routed database
 ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=64 FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=0 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=20 \
