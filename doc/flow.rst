@@ -255,7 +255,9 @@ reads the extracted parasitics of the route (``flow/route_spef.tcl``), repairs
 at both corners, delays by buffers any register input whose hold the repair
 left, and routes again the nets whose pins moved, for up to 64 iterations, which
 also clears the markers left by the first route. ``FINAL_SOURCE``
-chooses whether the final stage reads the ECO's database or the route's.
+chooses whether the final stage reads the route's database (the default, since
+the ECO stage has not yet run on a routed database) or the ECO's
+(``FINAL_SOURCE=eco``).
 
 Checks
 ------

@@ -132,8 +132,10 @@ DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=3 F
 ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=64 FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=0 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=20 \
   HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=8
 
-# final database and extraction, from the ECO or straight from the route
-FINAL_SOURCE ?= eco
+# final database and extraction, straight from the route or from the ECO
+# The ECO stage has not run on a routed database yet, so the final stage reads
+# the route's database until it has.
+FINAL_SOURCE ?= detail_route
 FINAL_ENV = RCX_RULES=$(ASAP7)/rcx_patterns.rules FINAL_SOURCE=$(FINAL_SOURCE)
 
 # one OpenROAD stage: name, previous database or netlist, settings, extra inputs
