@@ -232,7 +232,7 @@ Two changes after the tree cut the hold buffers. First, the write-data
 registers of each pool bank sit behind the bank's write gate and reached the
 macros no later than the macro clock, while the macro's write inputs need
 50 ps of hold. Three ``BUFx4`` after each pool write gate clock those
-registers about 40 ps after the macros at FF. Their only loads are the macro
+registers about 25 ps later at FF. Their only loads are the macro
 inputs, with some 800 ps of setup slack. Second, the chains stitched before
 the tree changed leaf net at almost every hop, and each hop into a later leaf
 needed hold buffers. ``flow/scan_reorder.tcl`` groups each domain's flops by
@@ -241,8 +241,8 @@ and walks the band north on its west half and back south on its east half, so
 both ends of a chain lie near its ports on the south edge. Chain membership,
 the domains and the synchronizer pairs are kept. On the tree of run route-1,
 before repair, this cut the scan-input hold misses from 1,483 to 258 and the
-chain wire from 69 mm to 43 mm, and the pool write delay met all but one of
-the 792 write-input hold misses.
+chain wire from 69 mm to 43 mm, and the pool write delay cut the write-input
+hold misses from 792 (-35.1 ns in all) to 420 (-12.1 ns).
 
 Global routing uses M2 to M7 with the platform's 25% capacity reduction on
 M4 to M7, and 50% on M2 and 40% on M3, which also carry the cells' pin access.
