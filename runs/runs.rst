@@ -7,8 +7,8 @@ the FF corner with 8 ps of uncertainty for ``place-1``, before any clock tree,
 and at both corners from the clock tree on. Up to detailed placement the
 clocks are ideal and the parasitics estimated from placement. From the clock
 tree on the clocks are propagated, with parasitics estimated from placement
-(``cts``) or from the global routes (``global route``). No run has reached
-extraction or DRC yet.
+(``cts``) or from the global routes (``global route``). The ``final`` row
+is from the extracted parasitics, as signoff timed them.
 
 =========== =============== ========= ========= ========= ======== ============== =====================
 Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC            Size
@@ -25,6 +25,15 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
                                                                    stopped in the
                                                                    third
                                                                    iteration
+``route-2`` cts             -14.7     -47       -129.2    not run  not run        84,610 instances
+``route-2`` global route    -12.8     -26       -131.7    0        not run        84,962 instances
+``route-2`` detail route    not timed not timed not timed 0        65 router
+                                                                   markers after
+                                                                   4 iterations
+``route-2`` final           -10.7     -16       -107.7    0        65 markers,    12,003 um2 cells,
+                                                                   signoff DRC    44,665 um2 die
+                                                                   passes
 =========== =============== ========= ========= ========= ======== ============== =====================
 
-Records: :doc:`place-1`, which also covers ``place-0``, and :doc:`route-1`.
+Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1` and
+:doc:`route-2`.

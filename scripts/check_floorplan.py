@@ -151,10 +151,11 @@ def check_placed(path, order):
     keepout = int(round(float(setting("MACRO_KEEPOUT")) * dbu))
     site = int(round(0.054 * dbu))
 
-    # utilization
-    used = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()) / dbu / dbu
+    # utilization, without the fillers and decaps of a routed database
+    used = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()
+               if not i.getMaster().getName().startswith(("FILLER", "DECAP"))) / dbu / dbu
     utilization = 100.0 * used / area(core, dbu)
-    print(f"check_floorplan: placed utilization {utilization:.1f}% (cells, taps and macros over the core)")
+    print(f"check_floorplan: placed utilization {utilization:.1f}% (cells, taps and macros over the core, fill left out)")
     check(utilization <= 75.0, f"placed utilization {utilization:.1f}% leaves room for the clock tree and hold buffers")
 
     # macros

@@ -33,14 +33,16 @@ name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
 # clock crossings
+# In the routed netlist the Gray pointers reach their synchronizers through
+# buffers, so they are named by the synchronizers' inputs.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_in.write_gray", "u_stream_in.read_gray"]
+from = ["u_stream_in.g_read_sync[*].u_sync.data_in", "u_stream_in.g_write_sync[*].u_sync.data_in"]
 reason = "Gray pointers of the stream FIFO, one bit changes per beat"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_control.core_hold", "u_reset_control.u_core_hold.data_out"]
+from = ["core_reset", "u_reset_control.core_hold"]
 reason = "core reset hold and its confirmation, both static for many cycles of either clock"
 
 [[crossing]]
@@ -54,12 +56,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_recon_n"]
 modes = ["func"]
 reason = "raw resets reach only their request synchronizers in the reconstruction domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_recon_n"]
-modes = ["shift"]
-reason = "the tester holds both resets high during shift, and every flop takes its scan input"
 
 # scan, added by the flow after synthesis
 [[inserted]]

@@ -12,78 +12,77 @@ that is no longer resident. The block also keeps the palette predictor
 snapshot for wavefront restart. It is one flat block on ASAP7, built only from
 the yield-approved cell list, for a 1.0 GHz core clock.
 
-![Layout after global routing, run route-1](runs/route-1/layout.png)
+![Final layout, run route-2](runs/route-2/layout.png)
 
 ## Status
 
-The design is not signed off. The flow runs from synthesis through the clock
-tree and global routing (run `route-1`). Detailed routing was stopped after
-3 hours 20 minutes in its third iteration, with 5,970 violations left. No final database, GDS, extraction or full signoff run
-exists yet, so every timing figure below is an estimate from placement or
-global-route parasitics and from the typical-only SRAM views with a 10%
-derate. RTL freeze is declared at commit `a375cc4`, which added the last RTL
-change, a reset that the four-state simulation called for. Run `route-1` was
-made on the RTL before it (commit `3225b2d`).
+The design is not signed off. Run `route-2` (RTL of commit `a375cc4`, flow of
+commits `140df6d` and `1879492`) took it from synthesis to a routed database,
+its GDS and the first full signoff run in both modes at SS, TT and FF, which
+ended in SIGNOFF FAIL with 18 checks passed. Every miss stands in
+`signoff/pending` with its figure. RTL freeze is declared at commit `a375cc4`.
+SRAM timing rests on the typical-only macro views with a 10% derate, so every
+slack through a macro is an estimate.
 
 Closed:
-- The testbench passes all eleven runs on the RTL and on the RTL as synthesis
-  reads it, with the fixed latency and both fetch intervals at their targets,
+- The testbench passes all eleven runs on the RTL and on the synthesized
+  netlist, with the fixed latency and both fetch intervals at their targets,
   and every protocol-model counterexample has a bench case.
 - Line and branch coverage and the mutant check pass, and both are in CI.
-- The scan chains shift correctly in simulation on the placed netlist.
-- Global routing has no overflow.
-- No control output is unknown after reset in the four-state simulation of the
-  synthesized netlist (after the reset of the compressor's fill count).
+- Signoff's DRC, equivalence of the synthesized netlist, placement, grid,
+  macros, structure, constraints, exceptions and corners checks pass.
+- The scan chains shift correctly in simulation on the final netlist, no
+  control output is unknown after reset in the four-state simulation, no
+  netlist holds a banned cell, and SLVT is 0.3% of the cells.
 
-Open:
-- Detailed routing does not converge in useful time: 39,157 violations after
-  its first iteration (50 minutes, 34 GB), 7,685 after the second (62 minutes)
-  and 5,970 when stopped. A run without the fillers was no faster, so the M2
-  violations in the crowded channels come first in the next run.
-- The clock tree spreads the register latencies over about 180 ps at SS, the
-  request registers and the palette read-out registers arrive 100 to 130 ps
-  after the mean, and hold repair needed 10,274 buffers, three times the
-  plan's estimate (review finding R7). Hold at the request registers is
-  -123.6 ps after global routing.
-- Setup is 6.6 ps short after global routing, on the request path to the
-  index macro address.
-- The ECO and final stages, the GDS, the hand-off views from a routed database,
-  power, IR drop, DRC, LVS and every other check of the full signoff run.
-  There is no flat timing across a hierarchy to run, because the design is one
-  level.
-- The size is 1.5 times the planned 50,000 instances at synthesis, and 90,578
-  instances after global routing. The plan gives the measured size and why
-  two decoders a lane stay.
+Open (figures from `route-2`):
+- Setup is 10.7 ps short at SS on 2 endpoints (request port to the index
+  macro address). Hold misses by up to 107.7 ps on 13 to 18 endpoints, the
+  request registers, which are clocked 60 to 130 ps after the mean arrival.
+  The port skew at SS is 66.2 ps against 50 ps, clock-pin slew at TT 90.8 ps
+  against 60 ps, and 96 data pins exceed the 320 ps slew limit.
+- Detailed routing stops after 4 iterations with 65 markers, and the routing
+  check also finds 35 shorts of VDD to the macros' M2 obstructions. LVS finds
+  7 shorts. The ECO stage, whose route is to clear them, has not run.
+- The gate simulation of the final netlist stops on the bench's check that
+  `scan_out` is low in functional mode, which holds for the RTL only. Power
+  and IR drop, which use the same workload run, are therefore not measured.
+- The `rtl` check finds 128 registers in `u_compressor.offsets_3` whose next
+  states differ from the RTL, not yet diagnosed.
+- The size is 1.5 times the planned 50,000 instances at synthesis, and 84,962
+  instances after global routing (5,014 of them hold buffers).
 - Two mutants survive (listed in `doc/verification.rst`).
-- CI takes about 33 minutes against the 20-minute aim (1,968 s for `.ci/run`
-  in a clean clone of commit `106161f`), 28 of them in the flow to global
-  placement, most of that in timing-driven global placement.
+- CI takes about 35 minutes against the 20-minute aim (2,088 s for `.ci/run`
+  in a clean clone of commit `0ae0cbf`), 20 of them in timing-driven global
+  placement.
 
-Figures come from the runs named in the table. The bench, coverage and mutant
-figures are from `signoff run signoff/ibcref.toml --only
-lock,design,bench,coverage,mutants` on commit `a375cc4`. The placement
-figures are from run `place-1` (commit `87c5e39`, `runs/place-1.rst`), the
-clock-tree and routing figures from run `route-1` (flow of commit `69b383d`,
-`runs/route-1.rst`), the scan shift from `make scan-shift` on the placed
-netlist of `place-1`.
+There is no flat timing across a hierarchy to run, because the design is one
+level.
+
+The bench, coverage and mutant figures are from the full signoff run of
+`route-2`. The placement figures are from run `place-1` (commit `87c5e39`,
+`runs/place-1.rst`), the routing and signoff figures from run `route-2`
+(`runs/route-2.rst`), the scan shift from `make scan-shift` on the final
+netlist of `route-2`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.0 GHz, slack >= 0 | -6.6 ps WNS, -66 ps TNS (global route, propagated clocks) | route-1 |
-| Hold at SS and FF | slack >= 0 | -123.6 ps, 32 endpoints (global route) | route-1 |
-| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | bench, a375cc4 |
-| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | bench, a375cc4 |
-| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | bench, a375cc4 |
+| Core clock, setup at SS | 1.0 GHz, slack >= 0 | -10.7 ps, 2 endpoints (extracted, signoff) | route-2 |
+| Hold at SS, TT and FF | slack >= 0 | -107.7 ps at SS, -79.5 ps at FF, 13 to 18 endpoints | route-2 |
+| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | route-2 signoff bench |
+| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | route-2 signoff bench |
+| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | route-2 signoff bench |
 | Coverage of lines and branches | 90% | 99.8% and 99.6% | signoff, a375cc4 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff, a375cc4 |
-| Placed instances | about 50,000 | 77,180 placed, 90,578 after the tree and global routing | place-1, route-1 |
+| Placed instances | about 50,000 | 78,016 placed, 84,962 after the tree and global routing | route-2 |
 | Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | place-1 |
-| SLVT share of instances | at most 28% | 0.2% (126 of 81,715 cells) | route-1, global route |
-| Banned cells, synthesis to global route | none | none | route-1 |
-| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes | place-1 |
-| No control output unknown after reset | four-state simulation | passes on the synthesized netlist (failed before the last RTL change) | make four-state, a375cc4 |
-| Static IR drop | 3% per rail | not run | |
-| Signals on M1 to M7, M8 and M9 for power | as stated | global routes on M2 to M7 | route-1 |
+| SLVT share of instances | at most 28% | 0.3% (244 of 76,112 cells) | route-2, final |
+| Banned cells, synthesis to final route | none | none | route-2 |
+| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | route-2 |
+| No control output unknown after reset | four-state simulation | passes on the synthesized netlist | make four-state, a375cc4 |
+| DRC | no class beyond a stock block's | signoff drc passes; 65 router markers left | route-2 |
+| Static IR drop | 3% per rail | not measured (workload run blocked) | route-2 |
+| Signals on M1 to M7, M8 and M9 for power | as stated | routes on M2 to M7 | route-2 |
 
 ## Using the repository
 
