@@ -183,7 +183,9 @@ rtl              128 of 14,453 registers' next states differ from the RTL,
                  all in ``u_compressor.offsets_3``, not yet diagnosed
 crossings        the Gray pointer and reset confirmation entries named
                  registers that the routed netlist reaches through buffers
-record           no row in ``runs/signoff.csv`` yet
+                 (mended: ``--only crossings`` then passed, 6 of 6)
+record           no row in ``runs/signoff.csv`` yet (written since by
+                 ``--only bench,size,slack --record``, 7 figures)
 ================ ==========================================================
 
 The bench checks that ``scan_out`` is low in functional mode, as the RTL ties

@@ -37,3 +37,7 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1` and
 :doc:`route-2`.
+
+``signoff.csv`` holds the signoff figures of ``route-2``. It is written by
+``signoff run signoff/ibcref.toml --only bench,size,slack --record``, run on
+the final database of ``route-2``.
