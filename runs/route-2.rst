@@ -206,6 +206,11 @@ Floorplan and scan targets      pass, placed utilization 57.2% without fill
 Four-state after reset          pass (synthesized netlist)
 =============================== ==============================================
 
+``make views`` then wrote the hand-off views from the final database in
+375 s: the abstract LEF, the netlist, the extracted SPEF, Liberty for SS, TT
+and FF (each in its own session, with propagated clocks) and the SDC files.
+They have not been read back into a top-level test.
+
 The floorplan check first failed on the final database, because it counted
 the fillers and decaps into the utilization (95.5%). It now leaves them out.
 
