@@ -253,14 +253,24 @@ ci-checks-selftest:
 	@echo "ci_checks selftest: PASS"
 
 # CI: synthesis to global placement, its checks and the early sign-off
-.PHONY: ci-flow
+# The early sign-off spends about three minutes on one core per check, so the
+# placement checks run beside it. Each of the two prints its output when it
+# ends, and both run even when one fails.
+.PHONY: ci-flow ci-placed-checks ci-early
 ci-flow: global_place
+	@$(MAKE) --no-print-directory --jobs=2 --keep-going --output-sync=target ci-placed-checks ci-early
+
+# placement checks on global_place, run by ci-flow
+ci-placed-checks:
 	@echo "flow: CI checks on global_place"
 	@env $(FLOW_ENV) CHECK_STAGE=global_place $(OPENROAD) -log $(FLOW_BUILD)/ci_checks.log flow/ci_checks.tcl > /dev/null \
 	  || { grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log; exit 1; }
 	@grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log
 	$(MAKE) --no-print-directory check-cells check-floorplan CHECK_PLACED=$(FLOW_BUILD)/global_place.odb
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FLOW_BUILD)/global_place.v
+
+# early sign-off of global_place, run by ci-flow
+ci-early:
 	signoff run signoff/ibcref.toml --early $(FLOW_BUILD)/global_place.odb --out $(FLOW_BUILD)/signoff -j $(THREADS)
 
 # placement run with its reports and picture

@@ -23,6 +23,28 @@ step() {
   fi
 }
 
+# run a step in the background, with its own log
+declare -A background
+step_beside() {
+  local name=$1
+  shift
+  echo "=== $name: started beside the next steps, log in build/test/$name.out"
+  ( failed=0; step "$name" "$@"; [ "$failed" -eq 0 ] ) > "build/test/$name.out" 2>&1 &
+  background[$name]=$!
+}
+
+# wait for a background step, then count it and print its log
+step_wait() {
+  local name=$1
+  echo "=== $name: waiting"
+  if wait "${background[$name]}"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  cat "build/test/$name.out"
+}
+
 # run signoff and require its verdict line
 signoff_only() {
   local out=$1
@@ -33,12 +55,17 @@ signoff_only() {
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-step function signoff_only build/test/function --only lock,design,bench,coverage,mutants
+# The function checks share no files with the flow, so they run beside it on
+# 12 cores while synthesis and the first stages take the rest.
+step_beside function signoff_only build/test/function -j 12 --only lock,design,bench,coverage,mutants
+
 step model make model-test
 step cells make check-cells-selftest
 step slvt make slvt-share-selftest
 step flow make ci-flow
 step floorplan-check make check-floorplan-selftest CHECK_PLACED=build/flow/global_place.odb
+
+step_wait function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

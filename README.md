@@ -52,9 +52,14 @@ Open (figures from `route-2`):
 - The size is 1.5 times the planned 50,000 instances at synthesis, and 84,962
   instances after global routing (5,014 of them hold buffers).
 - Two mutants survive (listed in `doc/verification.rst`).
-- CI takes about 35 minutes against the 20-minute aim (2,088 s for `.ci/run`
-  in a clean clone of commit `0ae0cbf`), 20 of them in timing-driven global
-  placement.
+- CI takes about 29 minutes against the 20-minute aim (1,757 s for `.ci/run`
+  in a clean clone with an empty home folder). The function checks run beside
+  the flow, and the early sign-off beside the placement checks. Timing-driven
+  global placement takes 20 of the 29 minutes, and about 18 of them go to the
+  repair and rebuffering between its placement iterations, which run on one
+  core. It takes the same time and gives the same placement at 8 and at 14
+  threads, so the aim can be met only by changing its timing-driven settings,
+  and with them the placement that the flow builds.
 
 There is no flat timing across a hierarchy to run, because the design is one
 level.
