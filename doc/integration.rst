@@ -165,8 +165,10 @@ within one clock domain. Chain 15 is clocked by ``clk_recon`` and chains 0 to
 with ``scan_en`` and ``scan_mode`` high. ``scan_en`` is also the test enable of
 every clock gate, so every register shifts. Every scan flop inverts the shifted
 value, and the patterns must allow for the inversions of each chain. In
-functional mode, hold ``scan_en`` and ``scan_mode`` low, and ``scan_out`` stays
-low. The chain lengths come from scan insertion.
+functional mode, hold ``scan_en`` and ``scan_mode`` low. Each ``scan_out`` pin
+is gated by ``scan_mode``, so it stays low in functional mode and shows its
+chain's last flop whenever ``scan_mode`` is high, in capture cycles too. The
+chain lengths come from scan insertion.
 
 Hand-off views
 --------------

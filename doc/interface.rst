@@ -118,13 +118,14 @@ Test (south edge)
 Port              Dir Width  Description
 ================= === ====== ==================================================
 ``scan_en``       in  1      Shift enable, also the clock gates' test enable
-``scan_mode``     in  1      Test mode
+``scan_mode``     in  1      Test mode, enables the scan outputs
 ``scan_in``       in  16     Chain inputs
-``scan_out``      out 16     Chain outputs, low in functional mode
+``scan_out``      out 16     Chain outputs, low while ``scan_mode`` is low
 ================= === ====== ==================================================
 
-The chains are stitched by the flow. In the RTL the scan outputs are tied low
-and the scan inputs are unused.
+The chains are stitched by the flow, and each chain's last flop reaches its
+``scan_out`` pin through an AND gate with ``scan_mode``. In the RTL the scan
+outputs are tied low and the scan inputs are unused.
 
 Stream packets
 --------------

@@ -17,7 +17,8 @@ scan-shift:
 
 SELFTEST_NETLIST ?= build/flow/detail_place.v
 
-# the check fails on a cut chain, a chain across clock domains, a flop and a clock gate off scan_en
+# the check fails on a cut chain, a chain across clock domains, a flop and a clock gate off scan_en,
+# and a scan output gated by anything but scan_mode
 .PHONY: scan-shift-selftest
 scan-shift-selftest:
 	@mkdir -p $(DFT_BUILD)
@@ -32,6 +33,7 @@ scan-shift-selftest:
 	@grep -q "FAIL SDFH.* takes SE from constant 1'b0, not scan_en" $(DFT_BUILD)/scan_faults.out
 	@grep -q "FAIL ICG.* takes SE from constant 1'b0, not scan_en" $(DFT_BUILD)/scan_faults.out
 	@grep -q "FAIL chain 7 gives wrong data" $(DFT_BUILD)/scan_faults.out
+	@grep -q "FAIL chain 9 broken" $(DFT_BUILD)/scan_faults.out
 	@echo "scan_shift selftest: PASS"
 
 # no control output unknown after reset

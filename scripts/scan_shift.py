@@ -17,6 +17,7 @@ PORT_RE = re.compile(r"\b(input|output|inout)\b\s*(?:wire|logic|reg)?\s*(?:\[[^\
 MODULE_RE = re.compile(r"\bmodule\s+([A-Za-z_][A-Za-z0-9_$]*)(.*?)\bendmodule\b", re.S)
 BUFFER_RE = re.compile(r"^(BUF|HB)")
 INVERTER_RE = re.compile(r"^(INV|CKINV)")
+AND_GATE_RE = re.compile(r"^AND2x")
 SCAN_FLOP_RE = re.compile(r"^SDF[HL]x")
 CLOCK_GATE_RE = re.compile(r"^ICGx")
 
@@ -272,7 +273,18 @@ class Connectivity:
                     output = self.net(name, "Y")
                     if output is not None:
                         pending.append((output, inversions + (1 if INVERTER_RE.match(master) else 0)))
+                elif self.is_mode_gate(name, pin):
+                    output = self.net(name, "Y")
+                    if output is not None:
+                        pending.append((output, inversions))
         return targets
+
+    def is_mode_gate(self, name, pin):
+        """An AND2 on a chain whose other input is scan_mode, as on each scan output."""
+        if not AND_GATE_RE.match(self.master(name)) or pin not in ("A", "B"):
+            return False
+        other = self.net(name, "B" if pin == "A" else "A")
+        return other is not None and self.source(other) == "scan_mode"
 
 
 def trace_chains(connectivity, chain_count):

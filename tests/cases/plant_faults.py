@@ -61,6 +61,16 @@ def scan_faults(args):
     # take one clock gate's test enable off scan_en
     gate = sorted(name for name, (master, _) in netlist.instances.items() if master.startswith("ICG"))[0]
     text = connect(text, netlist, gate, "SE", "1'b0")
+
+    # gate chain 9's output with scan_en, where only scan_mode may gate it
+    buffer, _ = connectivity.driver["scan_out[9]"]
+    chain_end = pin_text(text, netlist, buffer, "A").group(1).strip()
+    text = connect(text, netlist, buffer, "A", "planted_gate_out")
+    planted = ("  wire planted_gate_out;\n"
+               f"  AND2x2_ASAP7_75t_R planted_gate (.A({chain_end}), .B(scan_en), .Y(planted_gate_out));\n")
+    end = text.rindex("endmodule")
+    text = text[:end] + planted + text[end:]
+    print("plant_faults: AND2 gate on scan_out[9] driven by scan_en")
     args.out.write_text(text)
 
 
