@@ -250,13 +250,31 @@ Detailed routing of run route-1 spent most of its time on M2 end-of-line and
 short markers. The stage then repairs slew, setup and hold on the routed
 parasitics and routes the changed nets again. Detailed routing places the fillers and decaps
 of every flavour first, then routes for 3 iterations and saves the database
-with whatever markers are left. The ECO stage
-reads the extracted parasitics of the route (``flow/route_spef.tcl``), repairs
-at both corners, delays by buffers any register input whose hold the repair
-left, and routes again the nets whose pins moved, for up to 64 iterations, which
-also clears the markers left by the first route. ``FINAL_SOURCE``
-chooses whether the final stage reads the route's database (the default, since
-the ECO stage has not yet run on a routed database) or the ECO's
+with whatever markers are left.
+
+The ECO stage (``flow/eco.tcl``) works on the routed database of the frozen
+design and makes four kinds of change before it routes again:
+
+- It cuts the M1 and M2 follow-pin rails and their via arrays back to the
+  rows. The power grid stage runs before the taps stage cuts the rows at the
+  macros' halos, so the grid draws every rail across the whole core, through
+  the macros, where the M2 rails short the macros' M2 obstructions.
+- It gates each ``scan_out`` pin with ``scan_mode`` (an ``AND2x2`` ahead of
+  the port's output buffer, and a ``BUFx2`` on ``scan_mode``), so that the
+  outputs stay low in functional mode, as the interface specifies.
+- It moves each clock buffer that drives a register whose clock slew exceeds
+  55 ps at SS, and that stands more than 10 um from its loads' centre, to that
+  centre. Such buffers were legalized across a macro or a channel from their
+  registers.
+- It reads the extracted parasitics of the route (``flow/route_spef.tcl``),
+  repairs slew, then setup with a 15 ps margin and hold with a 10 ps margin at
+  both corners, and delays by ``BUFx2`` cells, on the register's own pin, any
+  register input whose hold the repair left.
+
+Then it places the fillers again and routes the nets whose pins moved, for up
+to 64 iterations, which also clears the markers left by the first route.
+``FINAL_SOURCE`` chooses whether the final stage reads the route's database
+(``detail_route``, the default until an ECO run has completed) or the ECO's
 (``FINAL_SOURCE=eco``).
 
 Checks
