@@ -273,9 +273,8 @@ design and makes four kinds of change before it routes again:
 
 Then it places the fillers again and routes the nets whose pins moved, for up
 to 64 iterations, which also clears the markers left by the first route.
-``FINAL_SOURCE`` chooses whether the final stage reads the route's database
-(``detail_route``, the default until an ECO run has completed) or the ECO's
-(``FINAL_SOURCE=eco``).
+``FINAL_SOURCE`` chooses whether the final stage reads the ECO's database
+(``eco``, the default) or the route's (``FINAL_SOURCE=detail_route``).
 
 Checks
 ------

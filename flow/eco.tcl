@@ -167,59 +167,6 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# gate the scan outputs with scan_mode
-# The chains end on functional flops, so without the gate every scan_out pin
-# toggled with the design in functional mode, where the interface holds it low.
-set mode_port [$block findBTerm scan_mode]
-set mode_net [$mode_port getNet]
-if {$mode_net eq "NULL"} {
-  set mode_net [odb::dbNet_create $block scan_mode]
-  $mode_port connect $mode_net
-}
-set mode_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_MODE_BUFFER)] scan_mode_buffer]
-set mode_gated [odb::dbNet_create $block scan_mode_buffered]
-[$mode_buffer findITerm A] connect $mode_net
-[$mode_buffer findITerm Y] connect $mode_gated
-set pin_box [$mode_port getBBox]
-$mode_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2000}]
-$mode_buffer setPlacementStatus PLACED
-
-set gated 0
-foreach port [$block getBTerms] {
-  if {![string match {scan_out*} [$port getName]]} {
-    continue
-  }
-  set port_net [$port getNet]
-  set sink ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set sink [[$iterm getInst] findITerm A]
-    }
-  }
-  set index [string trim [string range [$port getName] 8 end] {[]}]
-  set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] scan_out_gate_$index]
-  set output [odb::dbNet_create $block scan_out_gated_$index]
-  if {$sink ne ""} {
-    set chain_net [$sink getNet]
-    $sink disconnect
-    $sink connect $output
-    lassign [[$sink getInst] getLocation] x y
-  } else {
-    set chain_net $port_net
-    $port disconnect
-    $port connect $output
-    set box [$port getBBox]
-    set x [$box xMin]
-    set y [expr {[$box yMax] + 2000}]
-  }
-  [$gate findITerm A] connect $chain_net
-  [$gate findITerm B] connect $mode_gated
-  [$gate findITerm Y] connect $output
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  incr gated
-}
-puts "eco: $gated scan outputs gated by scan_mode"
 
 set ::clock_tree_built 1
 source flow/libraries.tcl
@@ -293,8 +240,66 @@ dict for {name entry} $far_drivers {
 }
 puts "eco: [dict size $far_drivers] clock nets over the slew target, $clock_moves drivers moved to their loads"
 
-# repair on the extracted parasitics
+# open the incremental global route
 global_route -start_incremental
+
+# gate the scan outputs with scan_mode
+# The chains end on functional flops, so without the gate every scan_out pin
+# toggled with the design in functional mode, where the interface holds it low.
+# The gates go in after the incremental global route starts, so that their
+# nets get guides and are routed.
+set mode_port [$block findBTerm scan_mode]
+set mode_net [$mode_port getNet]
+if {$mode_net eq "NULL"} {
+  set mode_net [odb::dbNet_create $block scan_mode]
+  $mode_port connect $mode_net
+}
+set mode_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_MODE_BUFFER)] scan_mode_buffer]
+set mode_gated [odb::dbNet_create $block scan_mode_buffered]
+[$mode_buffer findITerm A] connect $mode_net
+[$mode_buffer findITerm Y] connect $mode_gated
+set pin_box [$mode_port getBBox]
+$mode_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2000}]
+$mode_buffer setPlacementStatus PLACED
+
+set gated 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} {
+    continue
+  }
+  set port_net [$port getNet]
+  set sink ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sink [[$iterm getInst] findITerm A]
+    }
+  }
+  set index [string trim [string range [$port getName] 8 end] {[]}]
+  set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] scan_out_gate_$index]
+  set output [odb::dbNet_create $block scan_out_gated_$index]
+  if {$sink ne ""} {
+    set chain_net [$sink getNet]
+    $sink disconnect
+    $sink connect $output
+    lassign [[$sink getInst] getLocation] x y
+  } else {
+    set chain_net $port_net
+    $port disconnect
+    $port connect $output
+    set box [$port getBBox]
+    set x [$box xMin]
+    set y [expr {[$box yMax] + 2000}]
+  }
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $mode_gated
+  [$gate findITerm Y] connect $output
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr gated
+}
+puts "eco: $gated scan outputs gated by scan_mode"
+
+# repair on the extracted parasitics
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -304,7 +309,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 # path, so the buffers go on the register's own pin, one at a time, until its
 # hold is met at both corners.
 set delay_count 0
-foreach pin [get_pins -hierarchical */D] {
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {[get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
   for {set step 0} {$step < $::env(HOLD_DELAY_LIMIT)} {incr step} {
     set slack [get_property $pin slack_min]
     if {$slack eq "" || $slack >= $::env(HOLD_MARGIN)} {

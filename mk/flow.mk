@@ -134,10 +134,8 @@ ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=64 FILL_
   CLOCK_SLEW_TARGET=55 CLOCK_MOVE_DISTANCE=10 \
   ECO_REROUTE_PINS="g_lane[0].u_lane.g_decoder[1].u_decoder.field_held[127]/SI g_lane[1].u_lane.g_decoder[1].u_decoder.samples[11]/D g_lane[1].u_lane.g_decoder[1].u_decoder.samples[111]/D"
 
-# final database and extraction, straight from the route or from the ECO
-# The ECO stage has not run on a routed database yet, so the final stage reads
-# the route's database until it has.
-FINAL_SOURCE ?= detail_route
+# final database and extraction, from the ECO or straight from the route
+FINAL_SOURCE ?= eco
 FINAL_ENV = RCX_RULES=$(ASAP7)/rcx_patterns.rules FINAL_SOURCE=$(FINAL_SOURCE)
 
 # one OpenROAD stage: name, previous database or netlist, settings, extra inputs

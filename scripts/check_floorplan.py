@@ -256,9 +256,29 @@ def check_placed(path, order):
     check(not off, f"every clock gate's SE on scan_en ({len(off)} of {len(gates)} not)")
 
     first_stage = re.compile(setting("SCAN_SYNC_FIRST_STAGE"))
+    mode_port = block.findBTerm("scan_mode")
+    scan_mode = mode_port.getNet() if mode_port is not None else None
+
+    def buffer_root(net):
+        """The net that a chain of buffers starts from."""
+        while net is not None and net != scan_mode:
+            drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+            if len(drivers) != 1 or not re.match(r"(BUF|HB)", drivers[0].getInst().getMaster().getName()):
+                return net
+            net = drivers[0].getInst().findITerm("A").getNet()
+        return net
+
+    def mode_gate(iterm):
+        """An AND2 on a chain whose other input is scan_mode, as on each scan output."""
+        inst = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        if not re.match(r"AND2x", inst.getMaster().getName()) or pin not in ("A", "B"):
+            return False
+        other = inst.findITerm("B" if pin == "A" else "A").getNet()
+        return scan_mode is not None and buffer_root(other) == scan_mode
 
     def reach(net):
-        """Scan inputs and ports that a net reaches through buffers."""
+        """Scan inputs and ports that a net reaches through buffers and scan-output gates."""
         inputs, ports, nets = [], [], [net]
         while nets:
             net = nets.pop()
@@ -269,7 +289,7 @@ def check_placed(path, order):
                 inst = iterm.getInst()
                 if iterm.getMTerm().getName() == "SI":
                     inputs.append(inst)
-                elif re.match(r"(BUF|HB)", inst.getMaster().getName()):
+                elif re.match(r"(BUF|HB)", inst.getMaster().getName()) or mode_gate(iterm):
                     nets.append(inst.findITerm("Y").getNet())
         return inputs, ports
 

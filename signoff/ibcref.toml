@@ -67,8 +67,8 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 # unread inputs
 [[allow]]
 what = "unread_input"
-names = ["scan_mode", "rc_tuser[26]", "rc_tuser[27]", "rc_tuser[28]", "rc_tuser[29]", "rc_tuser[30]", "rc_tuser[31]"]
-reason = "scan_mode is reserved for the chip's test controller and rc_tuser bits 31:26 are ignored by the interface"
+names = ["rc_tuser[26]", "rc_tuser[27]", "rc_tuser[28]", "rc_tuser[29]", "rc_tuser[30]", "rc_tuser[31]"]
+reason = "rc_tuser bits 31:26 are ignored by the interface"
 
 # power and static drop
 # The chip feeds the block from flip-chip bumps on a 50 um grid for each rail,
