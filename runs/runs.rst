@@ -33,11 +33,17 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 ``route-2`` final           -10.7     -16       -107.7    0        65 markers,    12,003 um2 cells,
                                                                    signoff DRC    44,665 um2 die
                                                                    passes
+``eco-1``   ECO route       not timed not timed not timed 0        4 router       76,423 cells (fillers
+                                                                   markers after  aside)
+                                                                   64 iterations
+``eco-1``   final           -38.0     -173      -46.4     0        4 markers,
+                                                                   signoff DRC
+                                                                   passes
 =========== =============== ========= ========= ========= ======== ============== =====================
 
-Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1` and
-:doc:`route-2`.
+Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
+:doc:`route-2` and :doc:`eco-1` (the ECO stage on route-2's routed database).
 
-``signoff.csv`` holds the signoff figures of ``route-2``. It is written by
-``signoff run signoff/ibcref.toml --only bench,size,slack --record``, run on
-the final database of ``route-2``.
+``signoff.csv`` holds the signoff figures of ``eco-1``. It is written by
+``signoff run signoff/ibcref.toml --only bench,size,slack,placement,exceptions,power --record``,
+run on the final database of ``eco-1``.
