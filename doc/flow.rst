@@ -130,9 +130,11 @@ Macro area :math:`A_m`             12,260 um2
 
 The macros are placed by query, in name order within each master:
 
-- Pool: four columns, one per bank, each of two stacked macros (168 um) flush
-  with the north edge, in R0, so that each column's pins face west into its own
-  channel. The west band is 34 um and the east band 24 um, and the four
+- Pool: four columns, one per bank, each of two stacked macros flush with the
+  north edge, in R0, so that each column's pins face west into its own
+  channel. The two macros of a column are 2.16 um apart (170.16 um in all),
+  because the upper macro's ``rd_out[0]`` pin lies on its bottom edge and
+  breaks the M4 spacing rule against an abutting macro below. The west band is 34 um and the east band 24 um, and the four
   channels share what is left of the width equally:
   :math:`c = (W - 34 - 24 - 4 \cdot 16.72) / 4`.
 - Index: stacked from the north edge at the east side of the west band, in R0,
@@ -144,7 +146,11 @@ The macros are placed by query, in name order within each master:
 
 Every macro is fixed in R0 or MY, with its origin on the site grid in x and on
 the M4 track grid in y, so its M4 pins meet the tracks. Rows within 1.08 um
-(four rows) of a macro are cut, which is the keep-out around each macro.
+(four rows) of a macro are cut, which is the keep-out around each macro. The
+power grid stage cuts them, before the grid is drawn, and drops every row
+piece narrower than 6 um, since a piece narrower than the M5 strap pitch can
+miss every strap pair and leave its rails floating. Such a piece lay between
+the east pool column's halo and the palette macro's.
 
 Pins
 ----
@@ -190,6 +196,8 @@ Taps and scan
 
 ``TAPCELL_ASAP7_75t_R`` is placed every 25 um in alternate rows and at both
 ends of every row, which keeps every cell within the kit's 30 um of a tap.
+The rows are already cut, and the taps stage gives the same halo and width so
+that it leaves them as they are.
 
 The scan stage swaps each ``DFFHQNx*`` for the ``SDFHx*`` of the same drive
 and flavour, with the same D, CLK and QN nets and SE on ``scan_en``, and puts
@@ -198,7 +206,10 @@ so the swap is written with odb. The design is then placed roughly, and each
 clock domain is ordered in 10 um strips of alternating direction and cut into
 chains of nearly equal length. Chains 0 to 14 are in ``clk_core`` and chain 15
 is in ``clk_recon``, as the shift constraints expect. Each synchronizer's two
-stages stay together in a chain, so no chain ends on a first stage. SDFH has
+stages stay together in a chain, so no chain ends on a first stage. Each
+chain's last flop reaches its ``scan_out`` pin through an ``AND2x2`` with
+``scan_mode`` (``scan_out_gate_<chain>``), so the outputs stay low in
+functional mode, as the interface specifies. SDFH has
 only QN, so every chain inverts at each flop. The clock tree stage stitches
 the chains again, as described below.
 
@@ -253,23 +264,17 @@ of every flavour first, then routes for 3 iterations and saves the database
 with whatever markers are left.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database of the frozen
-design and makes four kinds of change before it routes again:
+design and makes two kinds of change before it routes again:
 
-- It cuts the M1 and M2 follow-pin rails and their via arrays back to the
-  rows. The power grid stage runs before the taps stage cuts the rows at the
-  macros' halos, so the grid draws every rail across the whole core, through
-  the macros, where the M2 rails short the macros' M2 obstructions.
-- It gates each ``scan_out`` pin with ``scan_mode`` (an ``AND2x2`` ahead of
-  the port's output buffer, and a ``BUFx2`` on ``scan_mode``), so that the
-  outputs stay low in functional mode, as the interface specifies.
 - It moves each clock buffer that drives a register whose clock slew exceeds
   55 ps at SS, and that stands more than 10 um from its loads' centre, to that
   centre. Such buffers were legalized across a macro or a channel from their
   registers.
 - It reads the extracted parasitics of the route (``flow/route_spef.tcl``),
   repairs slew, then setup with a 15 ps margin and hold with a 10 ps margin at
-  both corners, and delays by ``BUFx2`` cells, on the register's own pin, any
-  register input whose hold the repair left.
+  both corners, and delays by ``BUFx2`` cells, on the input's own pin, any
+  register data input or macro input whose hold the repair left, while that
+  pin keeps at least 50 ps of setup slack.
 
 Then it places the fillers again and routes the nets whose pins moved, for up
 to 64 iterations, which also clears the markers left by the first route.

@@ -510,8 +510,9 @@ Regions
 Across the width, the west band takes about 34 um and each pool bank takes a
 macro column and its channel, ``16.72 + 16 = 32.7`` um, so the four banks take
 about 131 um and leave an east band of about 15 um. Down the height, a bank's
-two macros stacked take 168 um from the north edge and leave about 82 um below
-the columns.
+two macros take 170 um from the north edge, 168 um of macro and a 2.16 um gap
+that keeps the upper macro's lowest pin clear of the lower macro, and leave
+about 80 um below the columns.
 
 ======================= ===================================================
 Region                  Contents
@@ -522,11 +523,11 @@ West band, north half   The four index macros (112 um stacked), fetch accept,
                         allocator and the residency map, beside the ``req_``
                         and ``res_`` pins, with the index pins facing the
                         request logic
-Pool columns            One column a bank, two macros stacked, flush with the
-                        north edge
+Pool columns            One column a bank, two macros stacked 2.16 um apart,
+                        flush with the north edge
 Channels (about 16 um)  Each bank's read registers, write drivers, macro-input
                         hold buffers and lane, facing the column's pins
-Under the columns       The crop network, about 82 um high
+Under the columns       The crop network, about 80 um high
 East band (about 15 um) The palette macro and ``pal_`` readout at the north-east
                         corner, then the crop's final select and the ``ref_``
                         output registers by output row

@@ -5,168 +5,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# cut the follow-pin rails back to the rows
-# The grid was drawn before the rows were cut at the macros' halos, so its M1
-# and M2 rails and their via arrays ran across every macro and shorted the
-# macros' M2 obstructions. Each rail now stays only where a row touches it,
-# and any via stack left off a rail goes with it.
-proc merge_spans {spans} {
-  set merged {}
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span low high
-    if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
-    } else {
-      lappend merged $span
-    }
-  }
-  return $merged
-}
-
-proc clip_spans {spans low high} {
-  set clipped {}
-  foreach span $spans {
-    set a [expr {max([lindex $span 0], $low)}]
-    set b [expr {min([lindex $span 1], $high)}]
-    if {$a < $b} {
-      lappend clipped [list $a $b]
-    }
-  }
-  return $clipped
-}
-
-set row_spans {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-  dict lappend row_spans [$box yMax] [list [$box xMin] [$box xMax]]
-}
-dict for {y spans} $row_spans {
-  dict set row_spans $y [merge_spans $spans]
-}
-
-set rail_vias {}
-set rails_cut 0
-set rail_pieces 0
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
-          continue
-        }
-      } elseif {[[$box getTechLayer] getName] ni {M1 M2} || [$box getWireShapeType] ne "FOLLOWPIN"} {
-        continue
-      }
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set spans {}
-      if {[dict exists $row_spans $y]} {
-        set spans [clip_spans [dict get $row_spans $y] [$box xMin] [$box xMax]]
-      }
-      if {$spans eq [list [list [$box xMin] [$box xMax]]]} {
-        continue
-      }
-      incr rails_cut
-      if {[$box isVia]} {
-        set params [$via getViaParams]
-        set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
-        set overhang [expr {[$box getDX] - [$params getNumCutCols] * $pitch}]
-        foreach span $spans {
-          lassign $span low high
-          set columns [expr {($high - $low - $overhang) / $pitch}]
-          if {$columns < 1} {
-            continue
-          }
-          set name "[$via getName]_cut_$columns"
-          set piece [$block findVia $name]
-          if {$piece eq "NULL"} {
-            set piece [odb::dbVia_create $block $name]
-            $params setNumCutCols $columns
-            $piece setViaParams $params
-          }
-          odb::dbSBox_create $swire $piece [expr {($low + $high) / 2}] $y [$box getWireShapeType]
-          incr rail_pieces
-        }
-      } else {
-        foreach span $spans {
-          odb::dbSBox_create $swire [$box getTechLayer] [lindex $span 0] [$box yMin] [lindex $span 1] [$box yMax] \
-            [$box getWireShapeType] [$box getDirection]
-          incr rail_pieces
-        }
-      }
-      odb::dbSBox_destroy $box
-    }
-  }
-}
-puts "eco: $rails_cut rail wires and via arrays cut into $rail_pieces pieces"
-
-# remove via stacks that no longer land on an M2 rail
-set rail_boxes {}
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
-        dict lappend rail_boxes [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-}
-set stacks_removed 0
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    set landing {}
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getBottomLayer] getName] ne "M2"} {
-        continue
-      }
-      lassign [$box getViaXY] x y
-      set covered 0
-      if {[dict exists $rail_boxes $y]} {
-        foreach span [dict get $rail_boxes $y] {
-          if {[lindex $span 0] <= [$box xMin] && [$box xMax] <= [lindex $span 1]} {
-            set covered 1
-            break
-          }
-        }
-      }
-      if {!$covered} {
-        dict set landing "$x $y" 1
-      }
-    }
-    if {[dict size $landing] == 0} {
-      continue
-    }
-    foreach box [$swire getWires] {
-      if {[$box isVia] && [dict exists $landing [$box getViaXY]]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        if {[[$via getBottomLayer] getName] in {M2 M3 M4}} {
-          odb::dbSBox_destroy $box
-          incr stacks_removed
-        }
-      }
-    }
-  }
-}
-puts "eco: $stacks_removed vias removed with the rail under them"
-
 # record every cell's master and place
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
 
 set ::clock_tree_built 1
 source flow/libraries.tcl
@@ -243,79 +87,37 @@ puts "eco: [dict size $far_drivers] clock nets over the slew target, $clock_move
 # open the incremental global route
 global_route -start_incremental
 
-# gate the scan outputs with scan_mode
-# The chains end on functional flops, so without the gate every scan_out pin
-# toggled with the design in functional mode, where the interface holds it low.
-# The gates go in after the incremental global route starts, so that their
-# nets get guides and are routed.
-set mode_port [$block findBTerm scan_mode]
-set mode_net [$mode_port getNet]
-if {$mode_net eq "NULL"} {
-  set mode_net [odb::dbNet_create $block scan_mode]
-  $mode_port connect $mode_net
-}
-set mode_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_MODE_BUFFER)] scan_mode_buffer]
-set mode_gated [odb::dbNet_create $block scan_mode_buffered]
-[$mode_buffer findITerm A] connect $mode_net
-[$mode_buffer findITerm Y] connect $mode_gated
-set pin_box [$mode_port getBBox]
-$mode_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2000}]
-$mode_buffer setPlacementStatus PLACED
-
-set gated 0
-foreach port [$block getBTerms] {
-  if {![string match {scan_out*} [$port getName]]} {
-    continue
-  }
-  set port_net [$port getNet]
-  set sink ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set sink [[$iterm getInst] findITerm A]
-    }
-  }
-  set index [string trim [string range [$port getName] 8 end] {[]}]
-  set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] scan_out_gate_$index]
-  set output [odb::dbNet_create $block scan_out_gated_$index]
-  if {$sink ne ""} {
-    set chain_net [$sink getNet]
-    $sink disconnect
-    $sink connect $output
-    lassign [[$sink getInst] getLocation] x y
-  } else {
-    set chain_net $port_net
-    $port disconnect
-    $port connect $output
-    set box [$port getBBox]
-    set x [$box xMin]
-    set y [expr {[$box yMax] + 2000}]
-  }
-  [$gate findITerm A] connect $chain_net
-  [$gate findITerm B] connect $mode_gated
-  [$gate findITerm Y] connect $output
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  incr gated
-}
-puts "eco: $gated scan outputs gated by scan_mode"
-
 # repair on the extracted parasitics
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # delay the inputs that the hold repair left
-# The repair leaves a register whose input net also carries a setup-critical
-# path, so the buffers go on the register's own pin, one at a time, until its
-# hold is met at both corners.
-set delay_count 0
+# The repair leaves a register or macro input whose net also carries a
+# setup-critical path, so the buffers go on the input's own pin, one at a
+# time, until its hold is met at both corners, as long as its setup slack can
+# pay for another buffer.
+set delay_pins {}
 foreach pin [all_registers -edge_triggered -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "D"} {
-    continue
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend delay_pins $pin
   }
+}
+foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni {clk rclk wclk}} {
+      lappend delay_pins $pin
+    }
+  }
+}
+set delay_count 0
+foreach pin $delay_pins {
   for {set step 0} {$step < $::env(HOLD_DELAY_LIMIT)} {incr step} {
     set slack [get_property $pin slack_min]
     if {$slack eq "" || $slack >= $::env(HOLD_MARGIN)} {
+      break
+    }
+    if {[get_property $pin slack_max] < $::env(HOLD_DELAY_SETUP_ROOM)} {
       break
     }
     set name eco_hold_$delay_count
@@ -323,7 +125,7 @@ foreach pin [all_registers -edge_triggered -data_pins] {
     incr delay_count
   }
 }
-puts "eco: $delay_count delay buffers on register inputs"
+puts "eco: $delay_count delay buffers on [llength $delay_pins] register and macro inputs"
 
 # legalize and fill before routing, so the router sees the decaps
 detailed_placement
@@ -355,10 +157,10 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
 
-# route afresh the nets of pins that lost their access
-# The first ECO route stopped in its third iteration with DRT-1231 (a pin
-# without an access point) on these pins, whose nets the ECO had not touched.
-# Their wires are removed too, so the router connects them from scratch.
+# route afresh the nets of listed pins that lost their access
+# A route can stop with DRT-1231 (a pin without an access point) on a pin
+# whose net the ECO did not touch. Such pins are listed in ECO_REROUTE_PINS
+# and their wires removed too, so the router connects them from scratch.
 # Registers are named without the suffix that synthesis gives their cells.
 set lost_pins {}
 foreach pin $::env(ECO_REROUTE_PINS) {

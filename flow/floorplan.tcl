@@ -70,7 +70,9 @@ set core_top [expr {$margin + $core_height}]
 
 # pool columns, one per bank, flush with the north edge
 # Each column's pins face west into its own channel, which holds the bank's
-# read registers, write drivers and lane.
+# read registers, write drivers and lane. The upper macro's lowest pin sits on
+# its bottom edge, so the two macros of a column are kept apart by a gap, or
+# that pin breaks the M4 spacing rule against the lower macro.
 set pool [macros_of fakeram_256x128]
 set pool_master [[[$block findInst [lindex $pool 0]] getMaster] getName]
 set pool_width [microns [[[$block findInst [lindex $pool 0]] getMaster] getWidth]]
@@ -85,7 +87,7 @@ puts [format "floorplan: pool channels %.2f um wide" $channel]
 for {set bank 0} {$bank < 4} {incr bank} {
   set x [expr {$core_left + $west_band + ($bank + 1) * $channel + $bank * $pool_width}]
   place_snapped [lindex $pool [expr {2 * $bank}]] $x [expr {$core_top - $pool_height}] R0
-  place_snapped [lindex $pool [expr {2 * $bank + 1}]] $x [expr {$core_top - 2 * $pool_height}] R0
+  place_snapped [lindex $pool [expr {2 * $bank + 1}]] $x [expr {$core_top - 2 * $pool_height - $::env(POOL_GAP)}] R0
 }
 
 # index macros, stacked in the north half of the west band

@@ -8,6 +8,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# cut the rows at the macros' halos before the grid follows them
+# The follow-pin rails are drawn along the rows, so rows that still crossed the
+# macros put rails over the macros' M2 obstructions. A row narrower than the
+# strap pitch can miss every strap and leave its rails floating, so such rows
+# are dropped.
+cut_rows -halo_width_x $::env(MACRO_KEEPOUT) -halo_width_y $::env(MACRO_KEEPOUT) \
+  -row_min_width $::env(ROW_MIN_WIDTH)
+
 # core grid, with the supply pins on the M9 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -187,6 +187,17 @@ proc remove_unloaded {net} {
   }
 }
 
+# gate each chain's end with scan_mode
+# Every chain ends on a functional flop, and the interface holds scan_out low
+# outside test mode.
+set mode_port [$block findBTerm scan_mode]
+set mode_net [$mode_port getNet]
+if {$mode_net eq "NULL"} {
+  set mode_net [odb::dbNet_create $block scan_mode]
+  $mode_port connect $mode_net
+}
+set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
+
 # stitch each chain from its scan_in port to its scan_out port
 set report [open $build/reports/scan_chains.txt w]
 puts $report [format "%-6s %-10s %6s  %s" chain clock flops "first and last flop"]
@@ -205,17 +216,22 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
       [$flop findITerm QN] connect $source
     }
   }
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm Y] connect $gated
   set output_port [$block findBTerm "scan_out\[$chain\]"]
   set old [$output_port getNet]
   $output_port disconnect
-  $output_port connect $source
+  $output_port connect $gated
   remove_unloaded $old
   set clock [expr {$chain < $core_chains ? "clk_core" : "clk_recon"}]
   puts $report [format "%-6d %-10s %6d  %s %s" $chain $clock [llength $flops] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 close $report
-puts "scan: [dict size $chains] chains stitched"
+puts "scan: [dict size $chains] chains stitched, each ending on a scan_mode gate"
 
 write_db $build/scan.odb
 write_verilog $build/scan.v

@@ -36,16 +36,28 @@ proc scan_port_source {block port} {
   return $net
 }
 
-# the input of an output port's buffer, or the port itself
+# the chain input of an output port's scan_mode gate, through its buffers
 proc scan_port_sink {block port} {
-  set bterm [$block findBTerm $port]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      return [$inst findITerm A]
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match scan_out_gate_* [$driver getName]]} {
+      return [$driver findITerm A]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return $bterm
+  error "scan_reorder: no scan_mode gate drives $port"
 }
 
 # remove buffers left without a load, walking back towards their source

@@ -26,8 +26,33 @@ hierarchy -check -top $::env(DESIGN_TOP)
 # elaborate and optimize flat
 # The stock adder map (FAx1, HAxp5) is left out, and ABC runs once, after
 # flop mapping: the adders then come out as ordinary gates, which were faster.
-synth -top $::env(DESIGN_TOP) -flatten -noabc \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set synth_args [list -top $::env(DESIGN_TOP) -flatten -noabc \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth {*}$synth_args -run :coarse
+
+# run the coarse steps with memories kept at their RTL width
+# Widening merged the compressor's 16 x 8-bit offset array into two 64-bit
+# words, so register offsets_3[1][0] of the netlist held sample 8, and the
+# rtl check could not pair those registers with the RTL.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+
+synth {*}$synth_args -run fine:
 chformal -remove
 delete t:\$print
 opt -purge
