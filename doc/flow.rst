@@ -233,8 +233,9 @@ The tree builder takes both clocks with LVT buffers (``BUFx4`` to ``BUFx12``),
 sink clusters of 20 within 50 um, and the clock wires estimated on M5. The
 SRAM clock pins are taken off the clock net first, because the tree builder
 would give them a tree of their own, and each is then given its own leaf
-buffer beside the pin, fed one level above the registers' leaf buffers (see the
-plan). The constraints are then read again with the tree built, so the port
+buffer beside the pin, fed one level above the registers' leaf buffers. The
+index macros' read clock buffers are fed through two ``BUFx4`` delay cells
+(see the plan). The constraints are then read again with the tree built, so the port
 budgets count from the registers' mean clock arrival, and setup at SS and hold
 at SS and FF are repaired, with 10 ps of hold margin and integer-drive buffers
 only.

@@ -472,6 +472,19 @@ ps), against 352 to 529 ps for the registers (see the run record). The spread
 of the register tree is larger than the advance, so the advance is not met
 everywhere and the macro inputs are held by buffers from the hold repair.
 
+The index macros' read clocks are the exception. Their read address comes
+from the request ports, whose budget counts from the registers' mean
+arrival, so every picosecond of advance is taken from the request path. In
+run ``route-3`` the read clocks fed one level up arrived 100 to 125 ps before
+the mean at SS, and the request path missed by 26 ps after the tree, while
+the index read data had 204 to 268 ps to spare on its way to ``req_ready``.
+Each index read clock buffer is therefore fed through two ``BUFx4`` delay
+cells, which add about 45 ps at SS. Fed beside the registers' leaf buffers instead, the read clocks came
+64 ps after the mean at FF, and through five delay cells 88 ps after it at
+SS, and either way the short path from ``req_valid`` to the read enable
+missed hold. The write clocks keep the full advance, since their inputs come
+from registers.
+
 Timing is signed off on this one level. The block has no hardened partition,
 so there is no flat timing across a hierarchy to run.
 
@@ -595,12 +608,11 @@ setup are estimates.
      - Budget
    * - Request port to index macro address
      - 1000 - 450 (input delay) - 30 - about 55 (macro setup with the derate)
-       leaves about 465 ps. The 30 ps macro clock advance brings it to about
-       435 ps for the slot-base lookup, a 4-bit add and the wire (estimate).
+       leaves about 465 ps for the slot-base lookup, a 4-bit add and the
+       wire (estimate). The index read clocks have no advance (see above).
    * - Index data to the ``req_ready`` register
      - 1000 - 240 (218 ps access with a 10% derate) - 30 - register setup, about
-       700 ps for the outcome rules and the reservation check (estimate). The
-       macro clock advance adds about 30 ps that the budget does not count.
+       700 ps for the outcome rules and the reservation check (estimate).
    * - Pool macro to its read register
      - 240 ps access plus the channel wire, with the register beside the macro
        pins, about 700 ps of slack (estimate).

@@ -52,6 +52,12 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # register, placed beside the pin and driven from the net one level above that
 # leaf buffer's input, so the macro is clocked a little ahead of the registers
 # around it and its input hold needs fewer buffers.
+# The index macros' read clocks are the exception. Their read address comes
+# straight from the request ports, whose budget counts from the registers'
+# mean arrival, and the advance came to over 100 ps at SS there, which the
+# request path could not spare. A few delay cells ahead of their buffers bring
+# them back near the mean. Fed at the leaf level instead, they arrived some
+# 60 ps after the mean at FF, and the short request paths missed hold.
 proc driver_of {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -61,6 +67,8 @@ proc driver_of {net} {
   return ""
 }
 
+set macro_delay_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_DELAY_CELL)]
+set delay_cells {}
 set macro_index 0
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -84,9 +92,22 @@ foreach iterm $macro_clock_pins {
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_index]
   set net [odb::dbNet_create $block clknet_macro_$macro_index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+
+  # delay the listed macro clock pins back towards the registers' mean
+  set pin_name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set delay_stages [expr {[string match $::env(MACRO_CLOCK_DELAY_PINS) $pin_name] ? $::env(MACRO_CLOCK_DELAY_STAGES) : 0}]
+  for {set stage 0} {$stage < $delay_stages} {incr stage} {
+    set delay [odb::dbInst_create $block $macro_delay_master clkbuf_macro_${macro_index}_delay_$stage]
+    set delayed [odb::dbNet_create $block clknet_macro_${macro_index}_delay_$stage]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $feed_net
+    [$delay findITerm Y] connect $delayed
+    lappend delay_cells $delay
+    set feed_net $delayed
+  }
+  [$buffer findITerm A] connect $feed_net
 
   # place the buffer just outside the macro's keep-out, facing the pin
   set macro_box [[$iterm getInst] getBBox]
@@ -98,9 +119,14 @@ foreach iterm $macro_clock_pins {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
+  foreach delay $delay_cells {
+    $delay setLocation $x $pin_y
+    $delay setPlacementStatus PLACED
+  }
+  set delay_cells {}
   incr macro_index
-  puts [format "cts: %s/%s on %s, a %s fed from %s" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$buffer getName] [[$leaf_buffer getMaster] getName] [$feed_net getName]]
+  puts [format "cts: %s on %s, a %s fed from %s through %d delay cells" $pin_name \
+    [$buffer getName] [[$leaf_buffer getMaster] getName] [$feed_net getName] $delay_stages]
 }
 
 # delay the clock of the pool write registers
