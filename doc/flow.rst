@@ -274,8 +274,8 @@ design and makes two kinds of change before it routes again:
 - It reads the extracted parasitics of the route (``flow/route_spef.tcl``),
   repairs slew, then setup with a 15 ps margin and hold with a 10 ps margin at
   both corners, and delays by ``BUFx2`` cells, on the input's own pin, any
-  register data input or macro input whose hold the repair left, while that
-  pin keeps at least 50 ps of setup slack.
+  register data or scan input or macro input whose hold the repair left,
+  while that pin keeps at least 50 ps of setup slack.
 
 Then it places the fillers again and routes the nets whose pins moved, for up
 to 64 iterations, which also clears the markers left by the first route.

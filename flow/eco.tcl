@@ -94,12 +94,13 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 
 # delay the inputs that the hold repair left
 # The repair leaves a register or macro input whose net also carries a
-# setup-critical path, so the buffers go on the input's own pin, one at a
-# time, until its hold is met at both corners, as long as its setup slack can
-# pay for another buffer.
+# setup-critical path, and stops early when one endpoint cannot be mended, so
+# the buffers go on the input's own pin (data or scan input), one at a time,
+# until its hold is met at both corners, as long as its setup slack can pay
+# for another buffer.
 set delay_pins {}
 foreach pin [all_registers -edge_triggered -data_pins] {
-  if {[get_property $pin lib_pin_name] eq "D"} {
+  if {[get_property $pin lib_pin_name] in {D SI}} {
     lappend delay_pins $pin
   }
 }
