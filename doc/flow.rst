@@ -107,7 +107,8 @@ core) and is 1.4 times as tall as it is wide. With the synthesized cell area
 
 W is rounded up to the 0.054 um site and H to the 0.270 um row. The die adds
 2.16 um (eight rows) on every side for the pins. The floorplan stage prints the
-figures of each run. For a synthesized cell area of 10,007 um2 they are:
+figures of each run. For the synthesized cell area of 9,998 um2 of run
+``route-3`` they are:
 
 ======================== ==============================
 Item                     Size
@@ -115,7 +116,7 @@ Item                     Size
 Core                     174.906 x 244.890 um
 Die                      179.226 x 249.210 um
 Pool channel             12.51 um, 10.35 um of rows
-Space under the pool     76.9 um
+Space under the pool     74.7 um
 Index stack              118.5 um of a 122.4 um half
 ======================== ==============================
 

@@ -140,7 +140,7 @@ FINAL_ENV = RCX_RULES=$(ASAP7)/rcx_patterns.rules FINAL_SOURCE=$(FINAL_SOURCE)
 
 # one OpenROAD stage: name, previous database or netlist, settings, extra inputs
 define openroad_stage
-$(FLOW_BUILD)/$(1).hash: $(2) FORCE
+$(FLOW_BUILD)/$(1).hash: $(2) $(4) FORCE
 	$$(call stage_hash,flow/$(1).tcl $(2) $(4),$(FLOW_ENV) $(3))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	@echo "flow: running $(1)"
