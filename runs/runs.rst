@@ -39,11 +39,25 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 ``eco-1``   final           -38.0     -173      -46.4     0        4 markers,
                                                                    signoff DRC
                                                                    passes
+``route-3`` global place    -105.3    -1,636    -27.5     not run  not run        69,423 cells
+                                                                                  (synthesis)
+``route-3`` cts             -12.2     -16       -46.8     not run  not run        5,180 hold buffers
+``route-3`` global route    +4.0      0         -42.2     0        not run
+``route-3`` detail route    not timed not timed not timed 0        98 router
+                                                                   markers after
+                                                                   4 iterations
+``route-3`` ECO             +18.1     0         -23.3     0        stopped in its 77,257 cells (fillers
+            (before route)                                         first route    aside, final)
+                                                                   iteration
+``route-3`` final (route's  -8.6      -9        -47.5     0        98 markers,
+            database)                                              signoff DRC
+                                                                   passes
 =========== =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
-:doc:`route-2` and :doc:`eco-1` (the ECO stage on route-2's routed database).
+:doc:`route-2`, :doc:`eco-1` (the ECO stage on route-2's routed database) and
+:doc:`route-3`.
 
-``signoff.csv`` holds the signoff figures of ``eco-1``. It is written by
-``signoff run signoff/ibcref.toml --only bench,size,slack,placement,exceptions,power --record``,
-run on the final database of ``eco-1``.
+``signoff.csv`` holds the signoff figures of ``route-3``, written by the full
+``signoff run signoff/ibcref.toml --record`` on its final database (the
+route's, since the ECO stopped).

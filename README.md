@@ -12,87 +12,89 @@ that is no longer resident. The block also keeps the palette predictor
 snapshot for wavefront restart. It is one flat block on ASAP7, built only from
 the yield-approved cell list, for a 1.0 GHz core clock.
 
-![Final layout, run eco-1](runs/eco-1/layout.png)
+![Final layout, run route-3](runs/route-3/layout.png)
 
 ## Status
 
-The design is not signed off. Run `route-2` (RTL of commit `a375cc4`, flow of
-commits `140df6d` and `1879492`) took it from synthesis to a routed database.
-Run `eco-1` then ran the ECO stage of commit `bcc96d7` on that database, and
-its final database and GDS went through a full signoff run in both modes at
-SS, TT and FF: SIGNOFF FAIL with 17 checks passed. Every miss stands in
-`signoff/pending` with its figure. RTL freeze is declared at commit `a375cc4`.
-SRAM timing and power rest on the typical-only macro views (timing with a 10%
-derate), so every slack through a macro and the power figure are estimates.
-The ECO script at the head of `main` mends three faults that `eco-1` showed
-and has not run since (`runs/eco-1.rst`).
+The design is not signed off. Run `route-3` rebuilt the frozen RTL (commit
+`a375cc4`) from synthesis to a routed database with the flow of commits
+`7900895` to `c588bdf`, which moves every mend that run `eco-1` made by ECO
+into the stage where its fault arises. Its ECO stage stopped in detailed
+routing (`DRT-1231` on a pin that it had not touched), so the final database
+and GDS are the route's own, with 98 router markers, and they went through a
+full signoff run in both modes at SS, TT and FF: SIGNOFF FAIL, with the
+results below. Every miss stands in `signoff/pending` with its figure. RTL
+freeze is declared at commit `a375cc4`. SRAM timing and power rest on the
+typical-only macro views (timing with a 10% derate), so every slack through a
+macro, the power and the IR drop are estimates. Commit `9ed962d` lists the pin
+that stopped the ECO, and the ECO has not been run since.
 
-Closed:
+Closed (figures from `route-3` unless stated):
 - The testbench passes all eleven runs on the RTL, the synthesized netlist
   and the final netlist, with the fixed latency and both fetch intervals at
   their targets, and every protocol-model counterexample has a bench case.
 - Line and branch coverage and the mutant check pass, and both are in CI.
-- Signoff's DRC, equivalence with the synthesized netlist, placement,
-  structure, crossings, macros, constraints, exceptions, corners, mutants and
-  goals checks pass. Clock-pin slew and hold at SS are met.
+- Signoff's equivalence, structure, crossings, placement, macros, size,
+  constraints, exceptions, corners, gate-level simulation and power checks
+  pass, as do DRC and the `rtl` pairing of every register with the RTL. The
+  supply grid is connected, and the static IR drop is measured.
 - The scan chains shift correctly in simulation on the final netlist, no
   control output is unknown after reset in the four-state simulation, no
-  netlist holds a banned cell, and SLVT is 0.3% of the cells.
+  netlist holds a banned cell, and SLVT is 0.2% of the cells.
 
-Open (figures from `eco-1`):
-- Setup is 38.0 ps short at SS on 12 endpoints (request ports to the index
-  macros' read address), partly from ECO delay buffers that went on
-  logic-gate inputs. Hold misses by 28.0 ps at TT and 46.4 ps at FF on
-  `req_valid` to the index macros' read enable. Port skew at SS is 63.9 ps
-  against 50 ps, and 2 data pins exceed the 320 ps slew limit.
-- Four scan nets were left unrouted by the ECO, and a row sliver 2.16 um
-  wide beside the palette macro lost its supply, so the grid is in pieces,
-  LVS finds 6 opens, and the static IR drop cannot be computed. The router
-  leaves 4 M4 spacing markers where each pool column's two macros abut.
-- The `rtl` check pairs 128 registers of `u_compressor.offsets_3` with the
-  wrong RTL bits, because synthesis widens the array into two 64-bit words
-  and names the flops by them. A synthesis that keeps the RTL names was
-  proved on an unplaced netlist but has not been through the flow.
-- The size is 1.5 times the planned 50,000 instances at synthesis, and 76,423
-  placed cells (fillers aside) in the final database.
+Open (figures from `route-3`):
+- The ECO did not land, so the route's own misses stand: setup is 8.6 ps
+  short at SS on 1 endpoint, hold misses by 47.5 ps at SS, 37.2 ps at TT and
+  39.1 ps at FF on `req_x[7]` into a request register that is clocked late,
+  35 clock pins exceed the 60 ps slew limit at TT (pool write-data registers)
+  and 35 data pins the 320 ps limit at SS. The router leaves 98 markers, and
+  LVS finds 9 shorts at them.
+- Static IR drop is 3.70% on VDD and 3.15% on VSS against 3% (estimate, with
+  the stated macro powers).
+- Port skew at SS is 64.9 ps against 50 ps on 22 of 1,318 port registers,
+  the worst a lane register 65 ps before the mean. On the global-route
+  database every port register more than 50 ps late hung on one branch of
+  the core tree (`runs/route-3.rst`). No fix has gone into the flow.
+- The size is 1.4 times the planned 50,000 instances at synthesis (69,423
+  cells), and 77,257
+  cells (fillers aside) in the final database.
 - Two mutants survive (listed in `doc/verification.rst`).
-- CI takes about 29 minutes against the 20-minute aim (1,757 s for `.ci/run`
-  in a clean clone with an empty home folder). The function checks run beside
-  the flow, and the early sign-off beside the placement checks. Timing-driven
-  global placement takes 20 of the 29 minutes, and about 18 of them go to the
-  repair and rebuffering between its placement iterations, which run on one
-  core. It takes the same time and gives the same placement at 8 and at 14
-  threads, so the aim can be met only by changing its timing-driven settings,
-  and with them the placement that the flow builds.
+- CI takes about 29 minutes against the 20-minute aim (1,770 s for `.ci/run`
+  in a clean clone of commit `c588bdf` with an empty home folder, with the
+  ECO stage running beside it). Timing-driven global placement takes most of
+  it: each of the placer's two reweighting points is a full repair and
+  rebuffering of the design on one core. Reweighting at one point saved only
+  3 minutes and worsened TNS, and discarding the changes saves nothing
+  (`runs/route-3.rst`), so the flow keeps the default.
 
 There is no flat timing across a hierarchy to run, because the design is one
 level.
 
 The bench, coverage, mutant, timing, power and layout figures are from the
-full signoff run of `eco-1` (`runs/eco-1.rst`). The placement figures are from
-run `place-1` (commit `87c5e39`, `runs/place-1.rst`), the scan shift and SLVT
-share from `make scan-shift` and `make slvt-share` on the final netlist of
-`eco-1`.
+full signoff run of `route-3` (`runs/route-3.rst`), the scan shift, SLVT share,
+banned cells and floorplan figures from `make scan-shift`, `make slvt-share`,
+`make check-cells` and `make check-floorplan` on its final database and
+netlist.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.0 GHz, slack >= 0 | -38.0 ps, 12 endpoints (extracted, signoff) | eco-1 |
-| Hold at SS, TT and FF | slack >= 0 | met at SS, -28.0 ps at TT, -46.4 ps at FF, 2 and 5 endpoints | eco-1 |
-| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | eco-1 signoff bench |
-| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | eco-1 signoff bench |
-| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | eco-1 signoff bench |
-| Coverage of lines and branches | 90% | 99.8% and 99.6% | eco-1 signoff, a375cc4 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | eco-1 signoff, a375cc4 |
-| Placed instances | about 50,000 | 76,423 cells in the final database, fillers aside | eco-1 |
-| Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | place-1 |
-| SLVT share of instances | at most 28% | 0.3% (262 of 76,423 cells) | eco-1, final |
-| Banned cells, synthesis to final route | none | none | eco-1 |
-| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | eco-1 |
-| No control output unknown after reset | four-state simulation | passes on the synthesized netlist | make four-state, a375cc4 |
-| DRC | no class beyond a stock block's | signoff drc passes; 4 router markers left | eco-1 |
-| Power of the workload | none stated | 92.6 mW at TT, macros at their stated powers (estimate) | eco-1 |
-| Static IR drop | 3% per rail | not measured (grid in pieces) | eco-1 |
-| Signals on M1 to M7, M8 and M9 for power | as stated | routes on M2 to M7 | eco-1 |
+| Core clock, setup at SS | 1.0 GHz, slack >= 0 | -8.6 ps, 1 endpoint (extracted, signoff) | route-3 |
+| Hold at SS, TT and FF | slack >= 0 | -47.5, -37.2 and -39.1 ps, 2, 2 and 7 endpoints | route-3 |
+| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | route-3 signoff bench |
+| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | route-3 signoff bench |
+| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | route-3 signoff bench |
+| Coverage of lines and branches | 90% | 99.8% and 99.6% | route-3 signoff, a375cc4 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route-3 signoff, a375cc4 |
+| Placed instances | about 50,000 | 77,257 cells in the final database, fillers aside | route-3 |
+| Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | route-3 |
+| SLVT share of instances | at most 28% | 0.2% (191 of 77,257 cells) | route-3, final |
+| Banned cells, synthesis to final route | none | none | route-3 |
+| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | route-3 |
+| No control output unknown after reset | four-state simulation | passes on the synthesized netlist | route-3, make four-state |
+| DRC | no class beyond a stock block's | signoff drc passes; 98 router markers left | route-3 |
+| Power of the workload | none stated | 92.7 mW at TT, macros at their stated powers (estimate) | route-3 |
+| Static IR drop | 3% per rail | 3.70% VDD, 3.15% VSS (estimate) | route-3 |
+| Signals on M1 to M7, M8 and M9 for power | as stated | routes on M2 to M7 | route-3 |
 
 ## Using the repository
 
