@@ -23,7 +23,8 @@ into the stage where its fault arises. Its ECO stage stopped in detailed
 routing (`DRT-1231` on a pin that it had not touched), so the final database
 and GDS are the route's own, with 98 router markers, and they went through a
 full signoff run in both modes at SS, TT and FF: SIGNOFF FAIL, with the
-results below. Every miss stands in `signoff/pending` with its figure. RTL
+results below. Every miss stands in `signoff/pending` with its figure, and
+`--only` reruns of the missed checks give OPEN against those rows. RTL
 freeze is declared at commit `a375cc4`. SRAM timing and power rest on the
 typical-only macro views (timing with a 10% derate), so every slack through a
 macro, the power and the IR drop are estimates. Commit `9ed962d` lists the pin
