@@ -87,6 +87,20 @@ puts "eco: [dict size $far_drivers] clock nets over the slew target, $clock_move
 # open the incremental global route
 global_route -start_incremental
 
+# give every tie load its own tie cell
+# Synthesis maps each constant to one tie cell, and the constant-zero net
+# spans the die from one TIELO to 52 pins (index write data and four lane
+# registers) with 1.8 ns of slew, which the design repair does not touch.
+set tie_ports {}
+foreach cell [get_cells -filter "ref_name =~ TIE*" *] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  dict set tie_ports [get_property $cell ref_name]/[get_property $output lib_pin_name] 1
+}
+foreach tie [dict keys $tie_ports] {
+  repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
+}
+puts "eco: [llength [get_cells -filter "ref_name =~ TIE*" *]] tie cells from [dict size $tie_ports] kinds"
+
 # repair on the extracted parasitics
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
@@ -133,7 +147,7 @@ detailed_placement
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# reroute every net whose pins moved
+# count the nets whose pins moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -148,44 +162,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rerouted 0
-dict for {name net} $touched {
+
+# remove the wires of every signal net
+# Routes that kept the wires of the nets the ECO had not touched stopped with
+# DRT-1231 (a pin without an access point) on pins of untouched nets, found
+# one run at a time. Every signal net is routed afresh from its guides, as in
+# the first route, which has never stopped that way.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
+    incr removed
   }
 }
-puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
-
-# route afresh the nets of listed pins that lost their access
-# A route can stop with DRT-1231 (a pin without an access point) on a pin
-# whose net the ECO did not touch. Such pins are listed in ECO_REROUTE_PINS
-# and their wires removed too, so the router connects them from scratch.
-# Registers are named without the suffix that synthesis gives their cells.
-set lost_pins {}
-foreach pin $::env(ECO_REROUTE_PINS) {
-  dict set lost_pins [file dirname $pin] [file tail $pin]
-}
-set lost_rerouted 0
-set lost_found 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  regsub {\$_[A-Z0-9_]+_$} $name {} name
-  if {![dict exists $lost_pins $name]} {
-    continue
-  }
-  incr lost_found
-  set net [[$inst findITerm [dict get $lost_pins $name]] getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr lost_rerouted
-  }
-}
-if {$lost_found != [dict size $lost_pins]} {
-  error "eco: only $lost_found of [dict size $lost_pins] registers with pins without access found"
-}
-puts "eco: $lost_rerouted wires removed on the nets of pins without access"
+puts "eco: [dict size $touched] nets touched, wires of all $removed routed signal nets removed"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \

@@ -125,14 +125,16 @@ FILL_CELLS := $(foreach vt,$(FLOW_VT),$(foreach c,FILLERxp5 FILLER DECAPx1 DECAP
 # The routing stages run alone on the machine, so they take 14 of the 15 cores.
 THREADS_detail_route := 14
 THREADS_eco := 14
-# The first route stops after 3 iterations, about 100 minutes here, and saves
-# its database, and the ECO stage's route goes on clearing what is left.
+# The first route stops after 3 iterations, about 90 minutes here. The ECO
+# times and extracts its database, then routes every net again.
 DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=3 FILL_CELLS="$(FILL_CELLS)"
 
 # timing ECO on the routed database
-ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=64 FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=15 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
+# The ECO's route ends at 32 iterations, because a marker left after about 20
+# stays (eco-1 spent iterations 6 to 63 on the same 4 markers).
+ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=32 FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=15 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
   HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=12 HOLD_DELAY_SETUP_ROOM=50 \
-  CLOCK_SLEW_TARGET=55 CLOCK_MOVE_DISTANCE=10 ECO_REROUTE_PINS="u_compressor.shifted_4[215]/SE"
+  CLOCK_SLEW_TARGET=55 CLOCK_MOVE_DISTANCE=10
 
 # final database and extraction, from the ECO or straight from the route
 FINAL_SOURCE ?= eco
