@@ -67,7 +67,7 @@ Stage            Work
                  clock leaf, the constraints read again, setup and hold repair
 ``global_route`` Routing on M2 to M7 and repair on the routed parasitics
 ``detail_route`` Fillers and decaps, then detailed routing
-``eco``          Repair on extracted parasitics, only the touched nets routed
+``eco``          Tie split, repair on extracted parasitics, every net routed
                  again
 ``final``        Final database, netlist, DEF and SPEF, routed timing report
 ================ ===============================================================
@@ -266,20 +266,28 @@ of every flavour first, then routes for 3 iterations and saves the database
 with whatever markers are left.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database of the frozen
-design and makes two kinds of change before it routes again:
+design and makes three kinds of change before it routes again:
 
 - It moves each clock buffer that drives a register whose clock slew exceeds
   55 ps at SS, and that stands more than 10 um from its loads' centre, to that
   centre. Such buffers were legalized across a macro or a channel from their
   registers.
+- It gives every load of a tie cell a tie cell of its own. Synthesis maps each
+  constant to a single tie cell, and the constant-zero net reached 52 pins
+  across the die (the reserved index bits and four lane registers) with 1.8 ns
+  of slew at SS, which the design repair leaves alone.
 - It reads the extracted parasitics of the route (``flow/route_spef.tcl``),
   repairs slew, then setup with a 15 ps margin and hold with a 10 ps margin at
   both corners, and delays by ``BUFx2`` cells, on the input's own pin, any
   register data or scan input or macro input whose hold the repair left,
   while that pin keeps at least 50 ps of setup slack.
 
-Then it places the fillers again and routes the nets whose pins moved, for up
-to 64 iterations, which also clears the markers left by the first route.
+Then it places the fillers again, removes the wires of every signal net and
+routes the whole design again from its guides, for up to 32 iterations. Routes
+that kept the wires of the nets the ECO had not touched stopped with
+``DRT-1231`` (a pin without an access point) on pins of such nets, one pin
+per run, while a route from the guides has never stopped that way. The first
+route's database therefore serves only for the ECO's timing and extraction.
 ``FINAL_SOURCE`` chooses whether the final stage reads the ECO's database
 (``eco``, the default) or the route's (``FINAL_SOURCE=detail_route``).
 

@@ -52,12 +52,17 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 ``route-3`` final (route's  -8.6      -9        -47.5     0        98 markers,
             database)                                              signoff DRC
                                                                    passes
+``eco-2``   ECO route       not timed not timed not timed 0        0 router       77,571 cells (fillers
+                                                                   markers after  aside, final)
+                                                                   8 iterations
+``eco-2``   final           +10.5     0         -10.0     0        0 markers,     12,092 um2 cells
+                                                                   signoff DRC
+                                                                   passes
 =========== =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
-:doc:`route-2`, :doc:`eco-1` (the ECO stage on route-2's routed database) and
-:doc:`route-3`.
+:doc:`route-2`, :doc:`eco-1` (the ECO stage on route-2's routed database),
+:doc:`route-3` and :doc:`eco-2` (the ECO stage on route-3's routed database).
 
-``signoff.csv`` holds the signoff figures of ``route-3``, written by the full
-``signoff run signoff/ibcref.toml --record`` on its final database (the
-route's, since the ECO stopped).
+``signoff.csv`` holds the signoff figures of ``eco-2``, written by the full
+``signoff run signoff/ibcref.toml --record`` on its final database.
