@@ -58,11 +58,14 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 ``eco-2``   final           +10.5     0         -10.0     0        0 markers,     12,092 um2 cells
                                                                    signoff DRC
                                                                    passes
+``place-2`` global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
+``place-2`` global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells
 =========== =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
 :doc:`route-2`, :doc:`eco-1` (the ECO stage on route-2's routed database),
-:doc:`route-3` and :doc:`eco-2` (the ECO stage on route-3's routed database).
+:doc:`route-3`, :doc:`eco-2` (the ECO stage on route-3's routed database)
+and :doc:`place-2` (a trial of placement without timing).
 
 ``signoff.csv`` holds the signoff figures of ``eco-2``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.
