@@ -102,7 +102,9 @@ foreach tie [dict keys $tie_ports] {
 puts "eco: [llength [get_cells -filter "ref_name =~ TIE*" *]] tie cells from [dict size $tie_ports] kinds"
 
 # repair on the extracted parasitics
-repair_design
+# The slew margin covers the change of each wire when every net is routed
+# again below (eco-2 left 4 pins up to 7.6 ps over the limit).
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
@@ -141,6 +143,7 @@ foreach pin $delay_pins {
   }
 }
 puts "eco: $delay_count delay buffers on [llength $delay_pins] register and macro inputs"
+report_timing_summary $build/reports/eco_after.txt
 
 # legalize and fill before routing, so the router sees the decaps
 detailed_placement

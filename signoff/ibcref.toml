@@ -75,49 +75,84 @@ reason = "rc_tuser bits 31:26 are ignored by the interface"
 # VDD at (25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um from the die's
 # lower left corner. Each bump lands on the block's M9 straps of its rail that
 # lie within 11 um of its centre, at three points 6 um apart along each strap.
-# The points below follow from that rule and the M9 straps of flow/pdn.tcl.
+# The points below follow from that rule and the M9 straps of flow/pdn.tcl,
+# and scripts/power_sources.py writes them.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 27.76, 19.0], ["M9", 27.76, 25.0], ["M9", 27.76, 31.0],
-  ["M9", 27.76, 69.0], ["M9", 27.76, 75.0], ["M9", 27.76, 81.0],
-  ["M9", 27.76, 119.0], ["M9", 27.76, 125.0], ["M9", 27.76, 131.0],
-  ["M9", 27.76, 169.0], ["M9", 27.76, 175.0], ["M9", 27.76, 181.0],
-  ["M9", 27.76, 219.0], ["M9", 27.76, 225.0], ["M9", 27.76, 231.0],
-  ["M9", 70.96, 19.0], ["M9", 70.96, 25.0], ["M9", 70.96, 31.0],
-  ["M9", 70.96, 69.0], ["M9", 70.96, 75.0], ["M9", 70.96, 81.0],
-  ["M9", 70.96, 119.0], ["M9", 70.96, 125.0], ["M9", 70.96, 131.0],
-  ["M9", 70.96, 169.0], ["M9", 70.96, 175.0], ["M9", 70.96, 181.0],
-  ["M9", 70.96, 219.0], ["M9", 70.96, 225.0], ["M9", 70.96, 231.0],
-  ["M9", 114.16, 19.0], ["M9", 114.16, 25.0], ["M9", 114.16, 31.0],
-  ["M9", 135.76, 19.0], ["M9", 135.76, 25.0], ["M9", 135.76, 31.0],
-  ["M9", 114.16, 69.0], ["M9", 114.16, 75.0], ["M9", 114.16, 81.0],
-  ["M9", 135.76, 69.0], ["M9", 135.76, 75.0], ["M9", 135.76, 81.0],
-  ["M9", 114.16, 119.0], ["M9", 114.16, 125.0], ["M9", 114.16, 131.0],
-  ["M9", 135.76, 119.0], ["M9", 135.76, 125.0], ["M9", 135.76, 131.0],
-  ["M9", 114.16, 169.0], ["M9", 114.16, 175.0], ["M9", 114.16, 181.0],
-  ["M9", 135.76, 169.0], ["M9", 135.76, 175.0], ["M9", 135.76, 181.0],
-  ["M9", 114.16, 219.0], ["M9", 114.16, 225.0], ["M9", 114.16, 231.0],
-  ["M9", 135.76, 219.0], ["M9", 135.76, 225.0], ["M9", 135.76, 231.0],
+  ["M9", 23.00, 19.0], ["M9", 23.00, 25.0], ["M9", 23.00, 31.0],
+  ["M9", 23.00, 69.0], ["M9", 23.00, 75.0], ["M9", 23.00, 81.0],
+  ["M9", 23.00, 119.0], ["M9", 23.00, 125.0], ["M9", 23.00, 131.0],
+  ["M9", 23.00, 169.0], ["M9", 23.00, 175.0], ["M9", 23.00, 181.0],
+  ["M9", 23.00, 219.0], ["M9", 23.00, 225.0], ["M9", 23.00, 231.0],
+  ["M9", 33.80, 19.0], ["M9", 33.80, 25.0], ["M9", 33.80, 31.0],
+  ["M9", 33.80, 69.0], ["M9", 33.80, 75.0], ["M9", 33.80, 81.0],
+  ["M9", 33.80, 119.0], ["M9", 33.80, 125.0], ["M9", 33.80, 131.0],
+  ["M9", 33.80, 169.0], ["M9", 33.80, 175.0], ["M9", 33.80, 181.0],
+  ["M9", 33.80, 219.0], ["M9", 33.80, 225.0], ["M9", 33.80, 231.0],
+  ["M9", 66.20, 19.0], ["M9", 66.20, 25.0], ["M9", 66.20, 31.0],
+  ["M9", 66.20, 69.0], ["M9", 66.20, 75.0], ["M9", 66.20, 81.0],
+  ["M9", 66.20, 119.0], ["M9", 66.20, 125.0], ["M9", 66.20, 131.0],
+  ["M9", 66.20, 169.0], ["M9", 66.20, 175.0], ["M9", 66.20, 181.0],
+  ["M9", 66.20, 219.0], ["M9", 66.20, 225.0], ["M9", 66.20, 231.0],
+  ["M9", 77.00, 19.0], ["M9", 77.00, 25.0], ["M9", 77.00, 31.0],
+  ["M9", 77.00, 69.0], ["M9", 77.00, 75.0], ["M9", 77.00, 81.0],
+  ["M9", 77.00, 119.0], ["M9", 77.00, 125.0], ["M9", 77.00, 131.0],
+  ["M9", 77.00, 169.0], ["M9", 77.00, 175.0], ["M9", 77.00, 181.0],
+  ["M9", 77.00, 219.0], ["M9", 77.00, 225.0], ["M9", 77.00, 231.0],
+  ["M9", 120.20, 19.0], ["M9", 120.20, 25.0], ["M9", 120.20, 31.0],
+  ["M9", 120.20, 69.0], ["M9", 120.20, 75.0], ["M9", 120.20, 81.0],
+  ["M9", 120.20, 119.0], ["M9", 120.20, 125.0], ["M9", 120.20, 131.0],
+  ["M9", 120.20, 169.0], ["M9", 120.20, 175.0], ["M9", 120.20, 181.0],
+  ["M9", 120.20, 219.0], ["M9", 120.20, 225.0], ["M9", 120.20, 231.0],
+  ["M9", 131.00, 19.0], ["M9", 131.00, 25.0], ["M9", 131.00, 31.0],
+  ["M9", 131.00, 69.0], ["M9", 131.00, 75.0], ["M9", 131.00, 81.0],
+  ["M9", 131.00, 119.0], ["M9", 131.00, 125.0], ["M9", 131.00, 131.0],
+  ["M9", 131.00, 169.0], ["M9", 131.00, 175.0], ["M9", 131.00, 181.0],
+  ["M9", 131.00, 219.0], ["M9", 131.00, 225.0], ["M9", 131.00, 231.0],
+  ["M9", 174.20, 19.0], ["M9", 174.20, 25.0], ["M9", 174.20, 31.0],
+  ["M9", 174.20, 69.0], ["M9", 174.20, 75.0], ["M9", 174.20, 81.0],
+  ["M9", 174.20, 119.0], ["M9", 174.20, 125.0], ["M9", 174.20, 131.0],
+  ["M9", 174.20, 169.0], ["M9", 174.20, 175.0], ["M9", 174.20, 181.0],
+  ["M9", 174.20, 219.0], ["M9", 174.20, 225.0], ["M9", 174.20, 231.0],
 ]
 sources.VSS = [
-  ["M9", 4.16, 6.0], ["M9", 4.16, 44.0], ["M9", 4.16, 50.0],
-  ["M9", 4.16, 56.0], ["M9", 4.16, 94.0], ["M9", 4.16, 100.0],
-  ["M9", 4.16, 106.0], ["M9", 4.16, 144.0], ["M9", 4.16, 150.0],
-  ["M9", 4.16, 156.0], ["M9", 4.16, 194.0], ["M9", 4.16, 200.0],
-  ["M9", 4.16, 206.0], ["M9", 4.16, 244.0], ["M9", 47.36, 6.0],
-  ["M9", 47.36, 44.0], ["M9", 47.36, 50.0], ["M9", 47.36, 56.0],
-  ["M9", 47.36, 94.0], ["M9", 47.36, 100.0], ["M9", 47.36, 106.0],
-  ["M9", 47.36, 144.0], ["M9", 47.36, 150.0], ["M9", 47.36, 156.0],
-  ["M9", 47.36, 194.0], ["M9", 47.36, 200.0], ["M9", 47.36, 206.0],
-  ["M9", 47.36, 244.0], ["M9", 90.56, 6.0], ["M9", 90.56, 44.0],
-  ["M9", 90.56, 50.0], ["M9", 90.56, 56.0], ["M9", 90.56, 94.0],
-  ["M9", 90.56, 100.0], ["M9", 90.56, 106.0], ["M9", 90.56, 144.0],
-  ["M9", 90.56, 150.0], ["M9", 90.56, 156.0], ["M9", 90.56, 194.0],
-  ["M9", 90.56, 200.0], ["M9", 90.56, 206.0], ["M9", 90.56, 244.0],
-  ["M9", 155.36, 6.0], ["M9", 155.36, 44.0], ["M9", 155.36, 50.0],
-  ["M9", 155.36, 56.0], ["M9", 155.36, 94.0], ["M9", 155.36, 100.0],
-  ["M9", 155.36, 106.0], ["M9", 155.36, 144.0], ["M9", 155.36, 150.0],
-  ["M9", 155.36, 156.0], ["M9", 155.36, 194.0], ["M9", 155.36, 200.0],
-  ["M9", 155.36, 206.0], ["M9", 155.36, 244.0],
+  ["M9", 6.80, 6.0], ["M9", 6.80, 44.0], ["M9", 6.80, 50.0],
+  ["M9", 6.80, 56.0], ["M9", 6.80, 94.0], ["M9", 6.80, 100.0],
+  ["M9", 6.80, 106.0], ["M9", 6.80, 144.0], ["M9", 6.80, 150.0],
+  ["M9", 6.80, 156.0], ["M9", 6.80, 194.0], ["M9", 6.80, 200.0],
+  ["M9", 6.80, 206.0], ["M9", 6.80, 244.0], ["M9", 39.20, 6.0],
+  ["M9", 39.20, 44.0], ["M9", 39.20, 50.0], ["M9", 39.20, 56.0],
+  ["M9", 39.20, 94.0], ["M9", 39.20, 100.0], ["M9", 39.20, 106.0],
+  ["M9", 39.20, 144.0], ["M9", 39.20, 150.0], ["M9", 39.20, 156.0],
+  ["M9", 39.20, 194.0], ["M9", 39.20, 200.0], ["M9", 39.20, 206.0],
+  ["M9", 39.20, 244.0], ["M9", 50.00, 6.0], ["M9", 50.00, 44.0],
+  ["M9", 50.00, 50.0], ["M9", 50.00, 56.0], ["M9", 50.00, 94.0],
+  ["M9", 50.00, 100.0], ["M9", 50.00, 106.0], ["M9", 50.00, 144.0],
+  ["M9", 50.00, 150.0], ["M9", 50.00, 156.0], ["M9", 50.00, 194.0],
+  ["M9", 50.00, 200.0], ["M9", 50.00, 206.0], ["M9", 50.00, 244.0],
+  ["M9", 60.80, 6.0], ["M9", 60.80, 44.0], ["M9", 60.80, 50.0],
+  ["M9", 60.80, 56.0], ["M9", 60.80, 94.0], ["M9", 60.80, 100.0],
+  ["M9", 60.80, 106.0], ["M9", 60.80, 144.0], ["M9", 60.80, 150.0],
+  ["M9", 60.80, 156.0], ["M9", 60.80, 194.0], ["M9", 60.80, 200.0],
+  ["M9", 60.80, 206.0], ["M9", 60.80, 244.0], ["M9", 93.20, 6.0],
+  ["M9", 93.20, 44.0], ["M9", 93.20, 50.0], ["M9", 93.20, 56.0],
+  ["M9", 93.20, 94.0], ["M9", 93.20, 100.0], ["M9", 93.20, 106.0],
+  ["M9", 93.20, 144.0], ["M9", 93.20, 150.0], ["M9", 93.20, 156.0],
+  ["M9", 93.20, 194.0], ["M9", 93.20, 200.0], ["M9", 93.20, 206.0],
+  ["M9", 93.20, 244.0], ["M9", 104.00, 6.0], ["M9", 104.00, 44.0],
+  ["M9", 104.00, 50.0], ["M9", 104.00, 56.0], ["M9", 104.00, 94.0],
+  ["M9", 104.00, 100.0], ["M9", 104.00, 106.0], ["M9", 104.00, 144.0],
+  ["M9", 104.00, 150.0], ["M9", 104.00, 156.0], ["M9", 104.00, 194.0],
+  ["M9", 104.00, 200.0], ["M9", 104.00, 206.0], ["M9", 104.00, 244.0],
+  ["M9", 147.20, 6.0], ["M9", 147.20, 44.0], ["M9", 147.20, 50.0],
+  ["M9", 147.20, 56.0], ["M9", 147.20, 94.0], ["M9", 147.20, 100.0],
+  ["M9", 147.20, 106.0], ["M9", 147.20, 144.0], ["M9", 147.20, 150.0],
+  ["M9", 147.20, 156.0], ["M9", 147.20, 194.0], ["M9", 147.20, 200.0],
+  ["M9", 147.20, 206.0], ["M9", 147.20, 244.0], ["M9", 158.00, 6.0],
+  ["M9", 158.00, 44.0], ["M9", 158.00, 50.0], ["M9", 158.00, 56.0],
+  ["M9", 158.00, 94.0], ["M9", 158.00, 100.0], ["M9", 158.00, 106.0],
+  ["M9", 158.00, 144.0], ["M9", 158.00, 150.0], ["M9", 158.00, 156.0],
+  ["M9", 158.00, 194.0], ["M9", 158.00, 200.0], ["M9", 158.00, 206.0],
+  ["M9", 158.00, 244.0],
 ]
