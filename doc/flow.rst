@@ -182,9 +182,16 @@ M1, M2     Follow-pins      0.018       0.54       M2 to M5 stacked
 M5         Straps           0.12        5.4        default
 M6         Straps           0.288       5.4        cut pitch 0.078
 M7         Straps           0.544       10.8       default
-M8         Mesh             1.6         21.6       cut pitch 0.114
-M9         Mesh, block pins 1.6         21.6
+M8         Mesh             1.6         10.8       cut pitch 0.114
+M9         Mesh, block pins 1.6         10.8
 ========== ================ =========== ========== ==========================
+
+On M8 and M9 the VDD and VSS straps alternate every 5.4 um, so the pitch above
+is that of each rail. With this pitch every bump of the assumed bump map lands
+on straps of its own rail, including beside the index macros and under the
+palette macro (see the plan's power section). The M9 offset of 4.64 um puts a
+VSS strap at x = 39.2 um, and the M8 offset of 4.44 um puts VSS straps under
+the single landing points at the south and north edges.
 
 The SRAM supply pins are M4 bars across each macro. The M5 straps pass over
 the macros and meet every bar through a macro grid. The wider cut pitches keep

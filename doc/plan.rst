@@ -590,8 +590,14 @@ places flip-chip bumps over the block on a 50 um grid for each rail, VDD at
 corner. A bump lands on the block's M9 straps of its rail within 11 um of its
 centre. The feed points in ``signoff/ibcref.toml`` follow from this rule, three
 points 6 um apart along each such strap, and the M9 straps of the grid (1.6 um
-wide at a pitch of 21.6 um for each rail). A chip with another bump pattern
-must repeat the analysis.
+wide at a pitch of 10.8 um for each rail, the two rails alternating every
+5.4 um). ``scripts/power_sources.py`` writes those points from the grid script.
+A chip with another bump pattern must repeat the analysis.
+
+With straps every 21.6 um for each rail, the VDD bumps of the east column and
+the VSS bumps next to the index macros landed on no strap, and the drop reached
+3.70% on VDD at the palette macro and 3.15% on VSS at an index macro (run
+eco-2). The present pitch brings every bump column onto straps of its rail.
 
 Timing budgets
 --------------

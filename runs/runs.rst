@@ -58,6 +58,9 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 ``eco-2``   final           +10.5     0         -10.0     0        0 markers,     12,092 um2 cells
                                                                    signoff DRC
                                                                    passes
+``grid-1``  final, M8 and   not timed not timed not timed 0        DRC not run,   IR 2.35% VDD,
+            M9 rebuilt                                             signoff        2.13% VSS
+                                                                   routing passes (estimate)
 ``place-2`` global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
 ``place-2`` global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells
 =========== =============== ========= ========= ========= ======== ============== =====================

@@ -51,9 +51,15 @@ Open (figures from `eco-2`):
   37 ps (`runs/eco-2.rst`).
 - 3 clock pins exceed the 60 ps slew limit at TT (94.5 ps, output
   registers), and 4 data pins the 320 ps limit at SS (worst 327.6 ps).
-- Static IR drop is 3.70% on VDD and 3.15% on VSS against 3% (estimate, with
-  the stated macro powers). Under the assumed bump map the VDD bumps of the
-  east column land on no M9 strap, so the east side is fed sideways.
+- Static IR drop was 3.70% on VDD and 3.15% on VSS against 3% in `eco-2`
+  (estimate, with the stated macro powers), because under the assumed bump
+  map some bump columns landed on no M9 strap of their rail. Commit
+  `7e0751d` alternates the two rails every 5.4 um on M8 and M9. With only
+  those layers rebuilt on eco-2's final database (trial `grid-1`), signoff
+  measures 2.35% on VDD and 2.13% on VSS and the grid and routing checks
+  pass, so the pending row is gone. A full run of the flow with the new grid
+  (`route-4`) has not yet reached its final database, so timing, DRC and LVS
+  with this grid are not measured.
 - Port skew at SS is 61.5 ps against 50 ps on 58 of 1,318 port registers.
   On route-3's global-route database every port register more than 50 ps
   late hung on one branch of the core tree (`runs/route-3.rst`). No fix has
@@ -100,7 +106,7 @@ A `make signoff` from a clean checkout also runs the whole flow, about
 | DRC | no class beyond a stock block's | signoff drc and routing pass; no router marker | eco-2 |
 | LVS | clean | signoff lvs passes | eco-2 |
 | Power of the workload | none stated | 92.8 mW at TT, macros at their stated powers (estimate) | eco-2 |
-| Static IR drop | 3% per rail | 3.70% VDD, 3.15% VSS (estimate) | eco-2 |
+| Static IR drop | 3% per rail | 2.35% VDD, 2.13% VSS with the grid of `7e0751d` (estimate; eco-2's grid gave 3.70% and 3.15%) | grid-1 on eco-2's database |
 | Signals on M1 to M7, M8 and M9 for power | as stated | routes on M2 to M7 | eco-2 |
 
 ## Using the repository
