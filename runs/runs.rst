@@ -61,6 +61,9 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 ``grid-1``  final, M8 and   not timed not timed not timed 0        DRC not run,   IR 2.35% VDD,
             M9 rebuilt                                             signoff        2.13% VSS
                                                                    routing passes (estimate)
+``route-4`` global place    -105.3    -1,636    -27.5     not run  not run        the same
+                                                                                  figures as route-3
+``place-3`` global place    -92.2     -2,178    not timed not run  not run        SS views alone
 ``place-2`` global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
 ``place-2`` global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells
 =========== =============== ========= ========= ========= ======== ============== =====================

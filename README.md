@@ -75,7 +75,10 @@ Open (figures from `eco-2`):
   discarding the changes saves nothing (`runs/route-3.rst`). Placement
   without timing takes 3 minutes, but it left setup 524 ps short and 23%
   more wire at global routing (`runs/place-2.rst`), so the flow keeps the
-  default.
+  default. Loading the slow corner alone for placement took 23.8 minutes
+  against 30.6 beside it, with the first point's rebuffering alone 11 minutes
+  on one core (`runs/place-3.rst`). No form of the timing-driven placer that
+  was tried gets below 20 minutes.
 
 There is no flat timing across a hierarchy to run, because the design is one
 level.
