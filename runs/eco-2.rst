@@ -127,3 +127,31 @@ run described in the README.
 Not run: a second ECO pass on this database for the 9 hold endpoints and the 4
 data and 3 clock pins over their slew limits. The IR drop and port skew need
 changes in the power grid and clock tree stages, before the route.
+
+Port skew, by group
+-------------------
+
+The clock arrivals of the 1,318 ``clk_core`` port registers were read back
+from the signoff run's SS timing data of mode ``func`` (the register clock
+pins and the worst path of each endpoint) by a scratch script. Against their
+mean of 374.2 ps, 80 registers lie more than 50 ps from it (the check's own
+mean is 376.8 ps, which leaves 58 over):
+
+============================================== ======== ===== ===============
+Group                                          Side     Count Worst (ps)
+============================================== ======== ===== ===============
+Pool bank schedule registers fed by req_valid  late     47    +57.3
+``pal_data`` output registers                  late     28    +59.4
+``pal_index`` output register                  late     1     +60.0
+Registers on ``req_y``                         late     2     +53.0
+First flops of scan chains 1 and 2             early    2     -58.9
+============================================== ======== ===== ===============
+
+In mode ``func`` the scan inputs and outputs carry port delays, so the first
+and last flop of each chain are port registers too. The chains are stitched
+again after the clock tree by location, which puts a chain's ends wherever its
+leaf clusters lie, and two of them landed on leaves 54 and 59 ps early. The
+late groups are the branch found in run route-3 (``req_valid`` loads) and the
+palette output registers in the north-east corner. The next clock tree run has
+to choose chain ends on leaves near the mean and bring the palette outputs'
+leaves earlier; neither has been tried.
