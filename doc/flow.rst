@@ -69,6 +69,7 @@ Stage            Work
 ``detail_route`` Fillers and decaps, then detailed routing
 ``eco``          Tie split, repair on extracted parasitics, every net routed
                  again
+``eco_vt``       Flavour swaps on the ECO's extracted parasitics, no routing
 ``final``        Final database, netlist, DEF and SPEF, routed timing report
 ================ ===============================================================
 
@@ -295,8 +296,28 @@ that kept the wires of the nets the ECO had not touched stopped with
 ``DRT-1231`` (a pin without an access point) on pins of such nets, one pin
 per run, while a route from the guides has never stopped that way. The first
 route's database therefore serves only for the ECO's timing and extraction.
-``FINAL_SOURCE`` chooses whether the final stage reads the ECO's database
-(``eco``, the default) or the route's (``FINAL_SOURCE=detail_route``).
+
+Routing every net again moves the clock arrivals and the slews a little (in
+run eco-2 by up to 37 ps at a register's clock pin), so the last stage before
+the final database, ``flow/eco_vt.tcl``, mends what that leaves without
+touching a wire. The L, R and SL flavours of a cell have the same outline and
+pins and differ only in their implant layer, so a swap keeps the route as it
+is. On the extracted parasitics of the ECO's database the stage
+
+- makes the cells of each hold path with less than 3 ps of slack one flavour
+  slower (SL to L, L to R), launching register included. It tries only cells
+  whose output has at least 30 ps of setup slack, the one with the most first,
+  and keeps a swap only while that output keeps at least 15 ps. If the path
+  still misses, the capturing register is tried too, and kept only if the
+  endpoint gains. The search runs again, up to three times, while it finds a
+  swap;
+- makes the driver of each load pin whose slew exceeds 310 ps one flavour
+  faster (R to L, L to SL where SL is approved), unless that breaks hold at the
+  driver. Clock nets are left alone.
+
+``FINAL_SOURCE`` chooses whether the final stage reads the swapped database
+(``eco_vt``, the default), the ECO's (``eco``) or the route's
+(``detail_route``).
 
 Checks
 ------

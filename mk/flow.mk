@@ -136,9 +136,15 @@ ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=32 FILL_
   HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=12 HOLD_DELAY_SETUP_ROOM=50 \
   CLOCK_SLEW_TARGET=55 CLOCK_MOVE_DISTANCE=10
 
-# final database and extraction, from the ECO or straight from the route
-FINAL_SOURCE ?= eco
-FINAL_ENV = RCX_RULES=$(ASAP7)/rcx_patterns.rules FINAL_SOURCE=$(FINAL_SOURCE)
+# flavour swaps on the ECO's routed database
+# Hold paths under 3 ps get slower flavours where their cells keep 30 ps of
+# setup slack, and loads over 310 ps of slew get faster drivers.
+ECO_VT_ENV = VT_HOLD_TARGET=3 VT_HOLD_PASSES=3 VT_SETUP_ROOM=30 VT_SLEW_TARGET=310
+
+# final database and extraction, from the flavour swaps, the ECO or the route
+RCX_RULES := $(ASAP7)/rcx_patterns.rules
+FINAL_SOURCE ?= eco_vt
+FINAL_ENV = RCX_RULES=$(RCX_RULES) FINAL_SOURCE=$(FINAL_SOURCE)
 
 # one OpenROAD stage: name, previous database or netlist, settings, extra inputs
 define openroad_stage
@@ -163,13 +169,20 @@ $(eval $(call openroad_stage,cts,$(FLOW_BUILD)/detail_place.odb,$(CTS_ENV),flow/
 $(eval $(call openroad_stage,global_route,$(FLOW_BUILD)/cts.odb,$(GLOBAL_ROUTE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,detail_route,$(FLOW_BUILD)/global_route.odb,$(DETAIL_ROUTE_ENV)))
 
-# parasitics of the routed database, for the ECO
-$(FLOW_BUILD)/detail_route.spef: $(FLOW_BUILD)/detail_route.odb flow/route_spef.tcl
-	@echo "flow: extracting detail_route"
-	@env $(FLOW_ENV) $(FINAL_ENV) SPEF_STAGE=detail_route $(OPENROAD) -log $(FLOW_BUILD)/route_spef.log flow/route_spef.tcl > /dev/null \
-	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/route_spef.log | tail -5; rm -f $@; exit 1; }
+# parasitics of a routed database, in a session of its own
+define spef_stage
+$(FLOW_BUILD)/$(1)_spef.hash: $(FLOW_BUILD)/$(1).odb FORCE
+	$$(call stage_hash,flow/route_spef.tcl $(FLOW_BUILD)/$(1).odb,$(FLOW_ENV) RCX_RULES=$(RCX_RULES))
+$(FLOW_BUILD)/$(1).spef: $(FLOW_BUILD)/$(1)_spef.hash
+	@echo "flow: extracting $(1)"
+	@env $(FLOW_ENV) RCX_RULES=$(RCX_RULES) SPEF_STAGE=$(1) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_spef.log flow/route_spef.tcl > /dev/null \
+	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/$(1)_spef.log | tail -5; rm -f $$@; exit 1; }
+endef
 
+$(eval $(call spef_stage,detail_route))
 $(eval $(call openroad_stage,eco,$(FLOW_BUILD)/detail_route.odb,$(ECO_ENV),flow/libraries.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/detail_route.spef))
+$(eval $(call spef_stage,eco))
+$(eval $(call openroad_stage,eco_vt,$(FLOW_BUILD)/eco.odb,$(ECO_VT_ENV),flow/libraries.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/eco.spef))
 $(eval $(call openroad_stage,final,$(FLOW_BUILD)/$(FINAL_SOURCE).odb,$(FINAL_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 
 # GDS, streamed by KLayout with the platform's layer map

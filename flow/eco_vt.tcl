@@ -1,0 +1,197 @@
+# Flavour swaps on the routed design
+# Every flavour of a cell has the same pins and outline, so a swap between
+# them keeps every wire, and the route needs no change.
+set build $::env(FLOW_BUILD)
+read_db $build/eco.odb
+
+set ::clock_tree_built 1
+source flow/libraries.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner ss $build/eco.spef
+read_spef -corner ff $build/eco.spef
+
+proc report_timing_summary {file} {
+  sta::redirect_file_begin $file
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  puts "setup violations [sta::endpoint_violation_count max]"
+  puts "hold violations [sta::endpoint_violation_count min]"
+  puts "slew and capacitance violations [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+  sta::redirect_file_end
+}
+report_timing_summary $build/reports/eco_vt_before.txt
+
+# read the banned cells
+set stream [open $::env(CELL_LISTS)/dont_use.txt]
+set banned {}
+foreach cell [split [string trim [read $stream]] "\n"] {
+  dict set banned $cell 1
+}
+close $stream
+
+# the next slower or faster flavour of a cell, or nothing
+set slower {SL L L R}
+set faster {R L L SL}
+proc flavour_twin {cell order} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $cell -> stem flavour]} {
+    return ""
+  }
+  if {![dict exists $order $flavour]} {
+    return ""
+  }
+  set twin $stem[dict get $order $flavour]
+  if {[dict exists $::banned $twin] || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+set swap_log [open $build/reports/eco_vt_swaps.txt w]
+proc swap_cell {inst twin reason} {
+  set from [get_property $inst ref_name]
+  replace_cell $inst $twin
+  puts $::swap_log "[get_full_name $inst] $from $twin $reason"
+}
+
+# slow the data paths that miss hold
+# Each hold path below the target gets its cells, launching register
+# included, one flavour slower, most setup room first, while the cell's output
+# keeps the setup room and until the endpoint meets the target.
+# A path can need a second step, or a second cell once the first is spent, so
+# the search runs again while it still finds a swap.
+set hold_swaps 0
+for {set pass 1} {$pass <= $::env(VT_HOLD_PASSES)} {incr pass} {
+  set pass_swaps $hold_swaps
+  set hold_paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $::env(VT_HOLD_TARGET)]
+
+  # A timing query frees the found paths, so their pins are read by name first.
+  set hold_ends {}
+  foreach path $hold_paths {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![catch {get_cells -of_objects $pin}]} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend hold_ends [list [get_full_name [get_property $path endpoint]] $outputs]
+  }
+  set hold_path_count [llength $hold_paths]
+  unset hold_paths
+
+  foreach end $hold_ends {
+    lassign $end endpoint_name outputs
+    set candidates {}
+    foreach name $outputs {
+      set room [get_property [get_pins $name] slack_max]
+      if {$room ne "" && $room >= $::env(VT_SETUP_ROOM)} {
+        lappend candidates [list $room $name]
+      }
+    }
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $endpoint_name]
+    }
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      if {[get_property $endpoint slack_min] >= $::env(VT_HOLD_TARGET)} {
+        break
+      }
+      set pin [get_pins -quiet [lindex $candidate 1]]
+      if {$pin eq ""} {
+        puts "eco_vt: pin [lindex $candidate 1] not found again"
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set from [get_property $inst ref_name]
+      set twin [flavour_twin $from $slower]
+      if {$twin eq ""} {
+        continue
+      }
+      swap_cell $inst $twin hold
+      if {[get_property $pin slack_max] < $::env(VT_SETUP_ROOM) / 2.0} {
+        swap_cell $inst $from undo
+        continue
+      }
+      incr hold_swaps
+    }
+
+    # try the capturing register last
+    # A slower flavour changes its hold time, so the swap stays only if the
+    # endpoint gains and its setup and the register's outputs keep the room.
+    set before [get_property $endpoint slack_min]
+    if {$before >= $::env(VT_HOLD_TARGET) || [catch {get_cells -of_objects $endpoint} inst]} {
+      continue
+    }
+    set from [get_property $inst ref_name]
+    set twin [flavour_twin $from $slower]
+    if {$twin eq ""} {
+      continue
+    }
+    swap_cell $inst $twin capture
+    set room [get_property $endpoint slack_max]
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set output_room [get_property $pin slack_max]
+      if {$output_room ne "" && $output_room < $room} {
+        set room $output_room
+      }
+    }
+    if {[get_property $endpoint slack_min] <= $before || $room < $::env(VT_SETUP_ROOM) / 2.0} {
+      swap_cell $inst $from undo
+      continue
+    }
+    incr hold_swaps
+  }
+  puts "eco_vt: pass $pass, $hold_path_count hold paths under $::env(VT_HOLD_TARGET) ps, [expr {$hold_swaps - $pass_swaps}] cells made slower"
+  if {$hold_swaps == $pass_swaps} {
+    break
+  }
+}
+
+# speed up the drivers of slow edges
+# A load pin whose slew is within the margin of the limit gets its net's
+# driver one flavour faster, unless that breaks hold at the driver.
+set slew_swaps 0
+set slew_loads 0
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $::env(VT_SLEW_TARGET)} {
+    continue
+  }
+  incr slew_loads
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set from [get_property $inst ref_name]
+  set twin [flavour_twin $from $faster]
+  if {$twin eq ""} {
+    continue
+  }
+  swap_cell $inst $twin slew
+  set hold [get_property $driver slack_min]
+  if {$hold ne "" && $hold < 0} {
+    swap_cell $inst $from undo
+    continue
+  }
+  incr slew_swaps
+}
+puts "eco_vt: $slew_loads load pins over $::env(VT_SLEW_TARGET) ps, $slew_swaps drivers made faster"
+close $swap_log
+
+report_timing_summary $build/reports/eco_vt_after.txt
+sta::redirect_file_begin $build/reports/eco_vt_paths.txt
+report_checks -path_delay min -group_path_count 5
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+write_db $build/eco_vt.odb
