@@ -45,12 +45,17 @@ Closed (figures from `eco-2` unless stated):
   netlist holds a banned cell, and SLVT is 0.3% of the cells.
 
 Open (figures from `eco-2`):
-- Hold misses by 10.0 ps at FF on 7 endpoints and by 0.8 ps at TT on 2,
-  lane registers and pool write inputs. The ECO met hold before its route,
-  and routing the clock nets again moved their clock arrivals by up to
-  37 ps (`runs/eco-2.rst`).
+- Hold missed by 10.0 ps at FF on 7 endpoints and by 0.8 ps at TT on 2 in
+  `eco-2`, and 4 data pins exceeded the 320 ps slew limit at SS (worst
+  327.6 ps). The ECO met hold before its route, and routing the clock nets
+  again moved their clock arrivals by up to 37 ps (`runs/eco-2.rst`). Commit
+  `3f2bf35` adds a stage after the ECO that changes only cell flavours, which
+  keeps every wire. On eco-2's final database (trial `vt-1`) signoff then
+  measures hold at -2.1 ps at FF on 1 endpoint, a scan input whose hold
+  buffers are already the slowest flavour, with setup and every data slew
+  met. The stage has not yet run inside a full flow run.
 - 3 clock pins exceed the 60 ps slew limit at TT (94.5 ps, output
-  registers), and 4 data pins the 320 ps limit at SS (worst 327.6 ps).
+  registers).
 - Static IR drop was 3.70% on VDD and 3.15% on VSS against 3% in `eco-2`
   (estimate, with the stated macro powers), because under the assumed bump
   map some bump columns landed on no M9 strap of their rail. Commit
@@ -61,14 +66,17 @@ Open (figures from `eco-2`):
   (`route-4`) has not yet reached its final database, so timing, DRC and LVS
   with this grid are not measured.
 - Port skew at SS is 61.5 ps against 50 ps on 58 of 1,318 port registers.
-  On route-3's global-route database every port register more than 50 ps
-  late hung on one branch of the core tree (`runs/route-3.rst`). No fix has
-  gone into the flow.
+  In eco-2 the late ones are the `pal_data` and `pal_index` output
+  registers and the pool bank registers fed by `req_valid`, and the early
+  ones are the first flops of two scan chains, which are port registers
+  because the scan ports are timed in mode `func` (`runs/eco-2.rst`). No
+  fix has gone into the flow.
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,423
   cells), and 77,571 cells (fillers aside) in the final database.
 - Two mutants survive (listed in `doc/verification.rst`).
 - CI takes about 29 minutes against the 20-minute aim (1,770 s for `.ci/run`
-  in a clean clone of commit `c588bdf` with an empty home folder).
+  in a clean clone of commit `c588bdf` with an empty home folder; 2,302 s
+  for commit `ca79288` with a flow run beside it).
   Timing-driven global placement takes most of it: each of the placer's two
   reweighting points is a full repair and rebuffering of the design on one
   core. Reweighting at one point saved only 3 minutes and worsened TNS, and
@@ -91,10 +99,15 @@ in the views and the signoff run, because every flow stage was up to date.
 A `make signoff` from a clean checkout also runs the whole flow, about
 5 hours on this machine (the first route 1.5 hours and the ECO 2 hours).
 
+Run `route-4`, the flow with the grid of commit `7e0751d`, was stopped in its
+first detailed route at the end of its session. Its global placement and
+clock tree gave the same figures as route-3's, and its global route gave -5.2 ps of setup
+and -47.6 ps of hold before the ECO (route-3: +4.0 and -42.2 ps).
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup at SS | 1.0 GHz, slack >= 0 | +10.5 ps (extracted, signoff) | eco-2 |
-| Hold at SS, TT and FF | slack >= 0 | met at SS, -0.8 ps at TT (2 endpoints), -10.0 ps at FF (7) | eco-2 |
+| Hold at SS, TT and FF | slack >= 0 | met at SS, -0.8 ps at TT (2 endpoints), -10.0 ps at FF (7); with the flavour swaps of `3f2bf35`, met at SS and TT, -2.1 ps at FF (1) | eco-2; vt-1 on eco-2's database |
 | Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | eco-2 signoff bench |
 | Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | eco-2 signoff bench |
 | Fetch interval, incompressible tiles | at most 7.0 | 7.000 | eco-2 signoff bench |
