@@ -155,3 +155,26 @@ late groups are the branch found in run route-3 (``req_valid`` loads) and the
 palette output registers in the north-east corner. The next clock tree run has
 to choose chain ends on leaves near the mean and bring the palette outputs'
 leaves earlier; neither has been tried.
+
+Clock pins over the slew limit
+------------------------------
+
+A scratch timing script on the same database (with the flavour swaps of trial
+vt-1, which change no clock buffer) listed every register clock pin over 70 ps
+of slew at SS. There are two, and each is far from its driver:
+
+=================================== ======= ========================================== ============
+Clock pin                           Slew SS Driver                                     Distance
+=================================== ======= ========================================== ============
+``ref_data[470]`` register          105 ps  ``clkbuf_leaf_45_u_crop.out_clock``        about 113 um
+                                            (BUFx8, 12 loads)
+``g_lane[3]`` decoder 0 ``held``    91 ps   ``clkbuf_3_2_0_clk_core_regs``             about 64 um
+register                                    (BUFx12, 6 loads)
+=================================== ======= ========================================== ============
+
+The output register sits at y = 132 um on a leaf whose buffer is at
+y = 22.7 um, and the decoder register hangs on a level-3 buffer of the core
+tree with no leaf of its own. The ECO's move of far clock buffers takes each
+buffer to its loads' centre, which does not help a single far load. Such a
+pin needs a leaf buffer beside it, or the tree's clustering has to keep it
+off a far leaf. Neither has been tried.
