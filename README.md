@@ -16,7 +16,13 @@ the yield-approved cell list, for a 1.0 GHz core clock.
 
 ## Status
 
-The design is not signed off. Run `eco-2` took the routed database of run
+The design is not signed off. The figures below come from run `eco-2` and
+from two trials on its final database. The committed flow differs from the
+one that made eco-2 in its power grid (commit `7e0751d`) and in a flavour
+swap stage after the ECO (commit `3f2bf35`), and no full run of the
+committed flow has reached its final database yet.
+
+Run `eco-2` took the routed database of run
 `route-3` (frozen RTL at commit `a375cc4`, flow of commits `7900895` to
 `c588bdf`) through the ECO stage of commit `f16ef9a`, which repairs timing on
 the route's extracted parasitics, splits the tie net and then routes every
@@ -44,7 +50,7 @@ Closed (figures from `eco-2` unless stated):
   control output is unknown after reset in the four-state simulation, no
   netlist holds a banned cell, and SLVT is 0.3% of the cells.
 
-Open (figures from `eco-2`):
+Open (figures from `eco-2` unless stated):
 - Hold missed by 10.0 ps at FF on 7 endpoints and by 0.8 ps at TT on 2 in
   `eco-2`, and 4 data pins exceeded the 320 ps slew limit at SS (worst
   327.6 ps). The ECO met hold before its route, and routing the clock nets
@@ -54,8 +60,9 @@ Open (figures from `eco-2`):
   measures hold at -2.1 ps at FF on 1 endpoint, a scan input whose hold
   buffers are already the slowest flavour, with setup and every data slew
   met. The stage has not yet run inside a full flow run.
-- 3 clock pins exceed the 60 ps slew limit at TT (94.5 ps, output
-  registers).
+- 3 clock pins exceed the 60 ps slew limit at TT (94.5 ps). The two worst
+  are 113 um and 64 um from their clock drivers, one on a far leaf and one
+  on a mid-level buffer of the tree (`runs/eco-2.rst`).
 - Static IR drop was 3.70% on VDD and 3.15% on VSS against 3% in `eco-2`
   (estimate, with the stated macro powers), because under the assumed bump
   map some bump columns landed on no M9 strap of their rail. Commit
