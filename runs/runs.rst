@@ -67,7 +67,7 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 ``route-4`` cts             -12.2     -16       -46.8     not run  not run        5,180 hold buffers
 ``route-4`` global route    -5.2      -9        -47.6     0        not run        1,088,944 um of
                                                                                   wire
-``vt-1``    final, flavours met       0         -2.1      0        DRC not run    9 cells slower,
+``vt-1``    final, flavours +10.5     0         -2.1      0        DRC not run    9 cells slower,
             swapped                                                               3 faster
 ``place-2`` global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
 ``place-2`` global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells

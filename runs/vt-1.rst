@@ -43,7 +43,7 @@ Figure                          eco-2                        vt-1
 =============================== ============================ ============================
 Hold at FF (signoff)            -10.0 ps, 7 endpoints        -2.1 ps, 1 endpoint
 Hold at TT (signoff)            -0.8 ps, 2 endpoints         met
-Setup at SS (signoff)           +10.5 ps                     met
+Setup at SS (signoff)           +10.5 ps                     +10.5 ps
 Data slew over 320 ps           4 pins, worst 327.6 ps       none
 Hold at FF (flow's own STA)     -10.04 ps, 7 endpoints       -2.10 ps, 1 endpoint
 =============================== ============================ ============================
@@ -62,6 +62,14 @@ approved flavour, so a flavour swap cannot mend it.
 What was not run
 ----------------
 
+The clock checks gave eco-2's figures again (port skew 61.5 ps at SS on 58
+port registers, clock slew 94.5 ps at TT on 3 pins), as expected of swaps
+that change no clock buffer:
+
+.. code-block:: text
+
+   OPEN  clocks       13 of 16 items passed, 2579 s
+   figures: period_ns=1 setup_slack_ns=0.010522 hold_slack_ns=-0.002098
+
 The trial database was not streamed to GDS, so DRC and LVS were not run on
-it, and the stage has not yet run inside a full flow run. The clock checks'
-result is given below if the run ended in time.
+it, and the stage has not yet run inside a full flow run.
