@@ -180,9 +180,9 @@ $(FLOW_BUILD)/$(1).spef: $(FLOW_BUILD)/$(1)_spef.hash
 endef
 
 $(eval $(call spef_stage,detail_route))
-$(eval $(call openroad_stage,eco,$(FLOW_BUILD)/detail_route.odb,$(ECO_ENV),flow/libraries.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/detail_route.spef))
+$(eval $(call openroad_stage,eco,$(FLOW_BUILD)/detail_route.odb,$(ECO_ENV),flow/libraries.tcl flow/timing_report.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/detail_route.spef))
 $(eval $(call spef_stage,eco))
-$(eval $(call openroad_stage,eco_vt,$(FLOW_BUILD)/eco.odb,$(ECO_VT_ENV),flow/libraries.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/eco.spef))
+$(eval $(call openroad_stage,eco_vt,$(FLOW_BUILD)/eco.odb,$(ECO_VT_ENV),flow/libraries.tcl flow/timing_report.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/eco.spef))
 $(eval $(call openroad_stage,final,$(FLOW_BUILD)/$(FINAL_SOURCE).odb,$(FINAL_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 
 # GDS, streamed by KLayout with the platform's layer map
