@@ -274,12 +274,20 @@ of every flavour first, then routes for 3 iterations and saves the database
 with whatever markers are left.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database of the frozen
-design and makes three kinds of change before it routes again:
+design and makes four kinds of change before it routes again:
 
 - It moves each clock buffer that drives a register whose clock slew exceeds
   55 ps at SS, and that stands more than 10 um from its loads' centre, to that
   centre. Such buffers were legalized across a macro or a channel from their
   registers.
+- It gives each of those registers that still lies more than 50 um from its
+  clock driver a nearer driver. The register goes to the nearest leaf buffer
+  of its own clock within 30 um whose output edge is no later than the
+  register's present edge and at most 50 ps ahead of it, so its latency
+  changes little. Without such a leaf, a ``BUFx4`` halfway along the wire
+  drives the register alone. In run eco-2 the move alone left three such
+  registers over the slew limit at TT, the worst 113 um from its leaf
+  buffer.
 - It gives every load of a tie cell a tie cell of its own. Synthesis maps each
   constant to a single tie cell, and the constant-zero net reached 52 pins
   across the die (the reserved index bits and four lane registers) with 1.8 ns

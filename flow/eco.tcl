@@ -23,16 +23,23 @@ read_spef -corner ff $build/detail_route.spef
 source flow/timing_report.tcl
 report_timing_summary $build/reports/eco_before.txt
 
+# open the incremental global route
+# Every netlist and placement change below is made with it open, so that the
+# router takes each touched net again.
+global_route -start_incremental
+
 # move far clock buffers to their registers
 # A few tree buffers were legalized across a pool macro or a channel from the
 # registers that they drive, and the long wire slowed the clock edge at those
 # registers past the slew limit. Such a buffer goes to its loads' centre.
 set far_drivers {}
+set slow_clock_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $::env(CLOCK_SLEW_TARGET)} {
     continue
   }
+  lappend slow_clock_pins [get_full_name $pin]
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
@@ -74,8 +81,113 @@ dict for {name entry} $far_drivers {
 }
 puts "eco: [dict size $far_drivers] clock nets over the slew target, $clock_moves drivers moved to their loads"
 
-# open the incremental global route
-global_route -start_incremental
+# find each clock's leaf buffers
+# A leaf here is a clock buffer whose loads are register clock pins only,
+# which leaves out the delay cells in front of the macro clocks.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_root {net} {
+  set driver [net_driver $net]
+  while {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    set driver [net_driver $net]
+  }
+  return [$net getName]
+}
+set leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1 || [dict exists $leaves [get_full_name $driver]]} {
+    continue
+  }
+  set driver_iterm [sta::sta_to_db_pin $driver]
+  if {$driver_iterm eq "NULL" || ![string match BUF* [[[$driver_iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set others 0
+  foreach iterm [[$driver_iterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    dict set leaves [get_full_name $driver] [list $driver $driver_iterm [clock_root [$driver_iterm getNet]]]
+  }
+}
+puts "eco: [dict size $leaves] clock leaf buffers"
+
+# give each far clock pin a nearer leaf, or a buffer halfway
+# A register that the tree put on a distant leaf (ref_data[470] sits 113 um
+# from its leaf buffer) keeps a slow edge wherever that buffer goes. Such a
+# pin moves to the nearest leaf of its own clock whose output is no later
+# than the pin's present edge and at most CLOCK_LEAF_WINDOW ahead of it, so
+# its latency changes little. Without such a leaf within CLOCK_LEAF_RADIUS
+# the pin gets a buffer halfway along its wire.
+set clock_rehomed 0
+set clock_split 0
+foreach name $slow_clock_pins {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  lassign [pin_location $iterm] pin_x pin_y
+  lassign [pin_location $driver] driver_x driver_y
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $::env(CLOCK_SPLIT_DISTANCE) * $dbu} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  set best ""
+  set best_distance [expr {$::env(CLOCK_LEAF_RADIUS) * $dbu}]
+  set root [clock_root $net]
+  dict for {leaf_name entry} $leaves {
+    lassign $entry leaf_pin leaf root_name
+    if {$root_name ne $root || $leaf eq $driver} {
+      continue
+    }
+    set leaf_arrival [get_property $leaf_pin arrival_max_rise]
+    if {$leaf_arrival > $arrival || $leaf_arrival < $arrival - $::env(CLOCK_LEAF_WINDOW)} {
+      continue
+    }
+    lassign [pin_location $leaf] leaf_x leaf_y
+    set distance [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect [$best getNet]
+    incr clock_rehomed
+  } else {
+    set x [expr {($pin_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($pin_y + $driver_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(CLOCK_SPLIT_CELL) -load_pins $pin -location [list $x $y] \
+      -buffer_name clkbuf_eco_$clock_split -net_name clknet_eco_$clock_split
+    incr clock_split
+  }
+  puts "eco: $name [expr {$best ne "" ? "to [[$best getInst] getName]" : "behind its own buffer"}]"
+}
+puts "eco: $clock_rehomed far clock pins moved to a nearer leaf, $clock_split given a buffer"
 
 # give every tie load its own tie cell
 # Synthesis maps each constant to one tie cell, and the constant-zero net
