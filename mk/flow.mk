@@ -153,8 +153,8 @@ $(FLOW_BUILD)/$(1).hash: $(2) $(4) FORCE
 	$$(call stage_hash,flow/$(1).tcl $(2) $(4),$(FLOW_ENV) $(3))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	@echo "flow: running $(1)"
-	@env $(FLOW_ENV) $(3) openroad -no_init -no_splash -threads $$(or $$(THREADS_$(1)),$$(THREADS)) -exit -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > /dev/null \
-	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/$(1).log | tail -5; exit 1; }
+	@env $(FLOW_ENV) $(3) openroad -no_init -no_splash -threads $$(or $$(THREADS_$(1)),$$(THREADS)) -exit -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > $(FLOW_BUILD)/$(1).out 2>&1 \
+	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/$(1).log | tail -5; grep -Ev "^\[(INFO|WARNING)" $(FLOW_BUILD)/$(1).out | tail -5; exit 1; }
 .PHONY: $(1)
 $(1): $(FLOW_BUILD)/$(1).odb
 endef
