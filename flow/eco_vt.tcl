@@ -140,6 +140,75 @@ for {set pass 1} {$pass <= $::env(VT_HOLD_PASSES)} {incr pass} {
   }
 }
 
+# speed up the data paths that miss setup
+# Each setup path below the target gets its cells one flavour faster, most
+# hold room first, while the cell's output keeps the hold room and until the
+# endpoint meets the target. Route-4 missed setup by 7.8 ps on the request
+# path to the index read address, which carries four hold buffers for the
+# other loads of the request nets.
+set setup_swaps 0
+for {set pass 1} {$pass <= $::env(VT_SETUP_PASSES)} {incr pass} {
+  set pass_swaps $setup_swaps
+  set setup_paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $::env(VT_SETUP_TARGET)]
+
+  # A timing query frees the found paths, so their pins are read by name first.
+  set setup_ends {}
+  foreach path $setup_paths {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![catch {get_cells -of_objects $pin}]} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend setup_ends [list [get_full_name [get_property $path endpoint]] $outputs]
+  }
+  set setup_path_count [llength $setup_paths]
+  unset setup_paths
+
+  foreach end $setup_ends {
+    lassign $end endpoint_name outputs
+    set candidates {}
+    foreach name $outputs {
+      set room [get_property [get_pins $name] slack_min]
+      if {$room ne "" && $room >= $::env(VT_HOLD_ROOM)} {
+        lappend candidates [list $room $name]
+      }
+    }
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $endpoint_name]
+    }
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      if {[get_property $endpoint slack_max] >= $::env(VT_SETUP_TARGET)} {
+        break
+      }
+      set pin [get_pins -quiet [lindex $candidate 1]]
+      if {$pin eq ""} {
+        puts "eco_vt: pin [lindex $candidate 1] not found again"
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set from [get_property $inst ref_name]
+      set twin [flavour_twin $from $faster]
+      if {$twin eq ""} {
+        continue
+      }
+      swap_cell $inst $twin setup
+      if {[get_property $pin slack_min] < $::env(VT_HOLD_ROOM) / 2.0} {
+        swap_cell $inst $from undo
+        continue
+      }
+      incr setup_swaps
+    }
+  }
+  puts "eco_vt: pass $pass, $setup_path_count setup paths under $::env(VT_SETUP_TARGET) ps, [expr {$setup_swaps - $pass_swaps}] cells made faster"
+  if {$setup_swaps == $pass_swaps} {
+    break
+  }
+}
+
 # speed up the drivers of slow edges
 # A load pin whose slew is within the margin of the limit gets its net's
 # driver one flavour faster, unless that breaks hold at the driver.
