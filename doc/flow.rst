@@ -319,6 +319,14 @@ is. On the extracted parasitics of the ECO's database the stage
   still misses, the capturing register is tried too, and kept only if the
   endpoint gains. The search runs again, up to three times, while it finds a
   swap;
+- makes the cells of each setup path with less than 5 ps of slack one flavour
+  faster (R to L, L to SL), the one whose output has the most hold slack
+  first. It tries only cells whose output has at least 15 ps of hold slack,
+  and keeps a swap only while that output keeps at least 7.5 ps. This search
+  also runs up to three times. Note that the hold repair puts slow hold
+  buffers on nets that a setup path shares (the request inputs to the index
+  read address), and this pass takes back the part of their delay that hold
+  does not need;
 - makes the driver of each load pin whose slew exceeds 310 ps one flavour
   faster (R to L, L to SL where SL is approved), unless that breaks hold at the
   driver. Clock nets are left alone.

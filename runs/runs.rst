@@ -67,8 +67,19 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 ``route-4`` cts             -12.2     -16       -46.8     not run  not run        5,180 hold buffers
 ``route-4`` global route    -5.2      -9        -47.6     0        not run        1,088,944 um of
                                                                                   wire
+``route-4`` detail route    not timed not timed not timed 0        96 router      925,750 um of wire
+                                                                   markers after
+                                                                   4 iterations
+``route-4`` ECO route       not timed not timed not timed 0        0 router       3 clock pins
+                                                                   markers after  re-homed, 5 clock
+                                                                   7 iterations   buffers added
+``route-4`` final           -7.8      -13       +3.8      0        0 markers,     78,025 cells (fillers
+                                                                   signoff DRC    aside, final)
+                                                                   passes
 ``vt-1``    final, flavours +10.5     0         -2.1      0        DRC not run    9 cells slower,
             swapped                                                               3 faster
+``vt-2``    final, setup    +6.5      0         +3.8      0        DRC not run    25 cells faster
+            swaps
 ``place-2`` global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
 ``place-2`` global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells
 =========== =============== ========= ========= ========= ======== ============== =====================
@@ -76,7 +87,10 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
 :doc:`route-2`, :doc:`eco-1` (the ECO stage on route-2's routed database),
 :doc:`route-3`, :doc:`eco-2` (the ECO stage on route-3's routed database)
-and :doc:`place-2` (a trial of placement without timing).
+:doc:`place-2` (a trial of placement without timing), :doc:`place-3`,
+:doc:`grid-1`, :doc:`vt-1` and :doc:`route-4` (the first full run of the
+flow with the new grid, the flavour swap stage and the ECO's clock pin
+edits, with trial ``vt-2`` of the setup swaps).
 
-``signoff.csv`` holds the signoff figures of ``eco-2``, written by the full
+``signoff.csv`` holds the signoff figures of ``route-4``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.

@@ -2,16 +2,16 @@ name,figure,value
 ibcref,bench_fetch_interval_compressible,3
 ibcref,bench_fetch_interval_incompressible,7
 ibcref,bench_fetch_latency,15
-ibcref,cell_area_um2,12091.5
+ibcref,cell_area_um2,12125.8
 ibcref,core_area_um2,42832.7
 ibcref,die_area_um2,44664.9
 ibcref,excepted_endpoints,704
 ibcref,exceptions,16
-ibcref,hold_slack_ns,-0.010042
+ibcref,hold_slack_ns,0.003835
 ibcref,max_delays_ns,1
 ibcref,period_ns,1
-ibcref,power_mw,92.7669
-ibcref,setup_slack_ns,0.010522
+ibcref,power_mw,92.8319
+ibcref,setup_slack_ns,-0.007798
 ibcref,synth_cells,69410
 ibcref,timed_endpoints,62942
-ibcref,wire_length_um,926323
+ibcref,wire_length_um,925369
