@@ -170,9 +170,10 @@ Hold at TT                      +10.8 ps       +10.8 ps
 =============================== ============== ==============
 
 The trial's ``slack`` check failed only on the hold row of the pending file
-that route-4 made stale, and its ``electrical`` check passed. Its
-``clocks`` check had not finished when this record was written. The swaps
-touch no clock cell, but the trial's clock figures are not measured.
+that route-4 made stale, and its ``electrical`` check passed. Its ``clocks``
+check gave route-4's figures (clock pin slew met, port skew 64.6 ps on 29
+registers). DRC, LVS and the other checks were not run on the trial's
+database.
 
 What was not run or not checked
 -------------------------------
