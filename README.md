@@ -62,9 +62,10 @@ Open:
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,423
   cells), and 78,025 cells (fillers aside) in the final database.
 - Two mutants survive (listed in `doc/verification.rst`).
-- CI takes about 29 minutes against the 20-minute aim (1,770 s for `.ci/run`
-  in a clean clone of commit `c588bdf` with an empty home folder; 2,302 s
-  for commit `ca79288` with a flow run beside it).
+- CI takes 30 to 41 minutes against the 20-minute aim (1,770 s for
+  `.ci/run` in a clean clone of commit `c588bdf` with an empty home folder,
+  and 2,451 s for commit `4a4c155`, of which global placement took 29
+  minutes).
   Timing-driven global placement takes most of it: each of the placer's two
   reweighting points is a full repair and rebuffering of the design on one
   core. Reweighting at one point saved only 3 minutes and worsened TNS, and
