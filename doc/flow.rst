@@ -312,6 +312,18 @@ touching a wire. The L, R and SL flavours of a cell have the same outline and
 pins and differ only in their implant layer, so a swap keeps the route as it
 is. On the extracted parasitics of the ECO's database the stage
 
+- brings the clock arrivals of the registers on port paths (a port reaches
+  their data or scan input, or they start a path to an output) towards their
+  clock's mean. Each register more than half of 3.8% of the period from the
+  mean, the farthest first, gets its clock buffer, or the first buffer above
+  it with a twin, one flavour slower if it is early and one flavour faster if
+  it is late. A swap is kept when it lowers the sum of the distances past
+  3.8% of the period, does not widen the largest distance by more than 1 ps,
+  leaves the slew at the buffer's loads under 55 ps or as it was, and keeps
+  the worst setup and hold slack above 5 ps and 3 ps or as they were. The
+  search runs up to three times. The limit is 5% of the period, and the
+  pass aims lower because sign-off put route-4's earliest register about
+  10 ps further from the mean than the flow's timer;
 - makes the cells of each hold path with less than 3 ps of slack one flavour
   slower (SL to L, L to R), launching register included. It tries only cells
   whose output has at least 30 ps of setup slack, the one with the most first,

@@ -45,6 +45,158 @@ proc swap_cell {inst twin reason} {
   puts $::swap_log "[get_full_name $inst] $from $twin $reason"
 }
 
+# find the registers on port paths
+# A register counts when a port reaches its data or scan input, or when it
+# starts a path to an output.
+set port_registers {}
+foreach port [all_inputs -no_clocks] {
+  foreach pin [sta::get_fanout -from $port -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] in {D SI}} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [sta::get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+set port_clock_pins {}
+foreach name [dict keys $port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq ""} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1} {
+    dict lappend port_clock_pins [get_full_name $clocks] [get_full_name $pin]
+  }
+}
+
+# the mean clock arrival, the largest distance from it, the count over a
+# limit and the sum of the distances past it
+proc port_spread {names limit} {
+  set arrivals {}
+  set sum 0.0
+  foreach name $names {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    lappend arrivals $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set largest 0.0
+  set over 0
+  set excess 0.0
+  foreach arrival $arrivals {
+    set distance [expr {abs($arrival - $mean)}]
+    set largest [expr {max($largest, $distance)}]
+    if {$distance > $limit} {
+      incr over
+      set excess [expr {$excess + $distance - $limit}]
+    }
+  }
+  return [list $mean $largest $over $excess]
+}
+
+proc clock_driver {pin} {
+  return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+# bring the port registers' clocks to their mean
+# Sign-off holds every register on a port path within 5% of the period of
+# its clock's mean arrival at every corner. Route-4 had the first registers
+# of two scan chains early and the pool bank registers behind req_valid late.
+# An early register's clock buffer, or the first buffer above it that has
+# one, gets a slower flavour and a late one a faster flavour. Registers past
+# half the target are taken too, because moving a large group towards the
+# mean also moves the mean away from the registers that are still over. A
+# swap stays when it shortens the distances past the target without widening
+# the spread, and leaves the worst setup and hold slack above their targets
+# or as they were. The target is under the limit because sign-off put
+# route-4's earliest register about 10 ps further from the mean than this
+# timer does.
+proc worst_slack {path_delay} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
+}
+set skew_swaps 0
+dict for {clock names} $port_clock_pins {
+  set limit [expr {$::env(VT_SKEW_SHARE) * [get_property [get_clocks $clock] period]}]
+  for {set pass 1} {$pass <= $::env(VT_SKEW_PASSES)} {incr pass} {
+    set pass_swaps $skew_swaps
+    set refused {}
+    lassign [port_spread $names $limit] mean largest over
+    puts "eco_vt: $clock pass $pass, [llength $names] port registers, mean [format %.1f $mean] ps, largest distance [format %.1f $largest] ps, $over over [format %.1f $limit] ps"
+    set outliers {}
+    foreach name $names {
+      set distance [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+      if {abs($distance) > $limit / 2.0} {
+        lappend outliers [list [expr {abs($distance)}] $name]
+      }
+    }
+    foreach outlier [lsort -real -decreasing -index 0 $outliers] {
+      set name [lindex $outlier 1]
+      set pin [get_pins $name]
+      lassign [port_spread $names $limit] mean largest over excess
+      set distance [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {$excess == 0.0} {
+        break
+      }
+      if {abs($distance) <= $limit / 2.0} {
+        continue
+      }
+      set order [expr {$distance > 0 ? $faster : $slower}]
+      set twin ""
+      set driver [clock_driver $pin]
+      while {$driver ne ""} {
+        set inst [get_cells -of_objects $driver]
+        set from [get_property $inst ref_name]
+        if {![string match BUF* $from]} {
+          break
+        }
+        set twin [flavour_twin $from $order]
+        if {$twin ne ""} {
+          break
+        }
+        set driver [clock_driver [get_pins -of_objects $inst -filter "direction == input"]]
+      }
+      if {$twin eq ""} {
+        continue
+      }
+      if {[dict exists $refused [get_full_name $inst]/$twin]} {
+        continue
+      }
+      set setup_floor [expr {min([worst_slack max], $::env(VT_SETUP_TARGET))}]
+      set hold_floor [expr {min([worst_slack min], $::env(VT_HOLD_TARGET))}]
+      set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+      set slew_floor $::env(VT_CLOCK_SLEW)
+      foreach load $loads {
+        set slew_floor [expr {max($slew_floor, [get_property $load slew_max])}]
+      }
+      swap_cell $inst $twin skew
+      lassign [port_spread $names $limit] new_mean new_largest new_over new_excess
+      set slew 0.0
+      foreach load $loads {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+      }
+      if {$new_excess >= $excess || $new_largest > $largest + 1.0 || $slew > $slew_floor
+          || [worst_slack max] < $setup_floor || [worst_slack min] < $hold_floor} {
+        swap_cell $inst $from undo
+        dict set refused [get_full_name $inst]/$twin 1
+        continue
+      }
+      incr skew_swaps
+    }
+    if {$skew_swaps == $pass_swaps} {
+      break
+    }
+  }
+  lassign [port_spread $names $limit] mean largest over
+  puts "eco_vt: $clock after, mean [format %.1f $mean] ps, largest distance [format %.1f $largest] ps, $over over [format %.1f $limit] ps"
+}
+puts "eco_vt: $skew_swaps clock buffers given another flavour for port skew"
+
 # slow the data paths that miss hold
 # Each hold path below the target gets its cells, launching register
 # included, one flavour slower, most setup room first, while the cell's output

@@ -140,7 +140,7 @@ ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=32 FILL_
 # flavour swaps on the ECO's routed database
 # Hold paths under 3 ps get slower flavours where their cells keep 30 ps of
 # setup slack, and loads over 310 ps of slew get faster drivers.
-ECO_VT_ENV = VT_HOLD_TARGET=3 VT_HOLD_PASSES=3 VT_SETUP_ROOM=30 VT_SETUP_TARGET=5 VT_SETUP_PASSES=3 VT_HOLD_ROOM=15 VT_SLEW_TARGET=310
+ECO_VT_ENV = VT_SKEW_SHARE=0.038 VT_SKEW_PASSES=3 VT_CLOCK_SLEW=55 VT_HOLD_TARGET=3 VT_HOLD_PASSES=3 VT_SETUP_ROOM=30 VT_SETUP_TARGET=5 VT_SETUP_PASSES=3 VT_HOLD_ROOM=15 VT_SLEW_TARGET=310
 
 # final database and extraction, from the flavour swaps, the ECO or the route
 RCX_RULES := $(ASAP7)/rcx_patterns.rules
