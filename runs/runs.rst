@@ -80,6 +80,9 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
             swapped                                                               3 faster
 ``vt-2``    final, setup    +6.5      0         +3.8      0        DRC not run    25 cells faster
             swaps
+``vt-3``    final, port     +6.5      0         +3.4      0        0 markers,     36 clock buffers and
+            skew and setup                                         signoff DRC    35 other cells swapped
+            swaps                                                  passes
 ``place-2`` global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
 ``place-2`` global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells
 =========== =============== ========= ========= ========= ======== ============== =====================
@@ -90,7 +93,9 @@ Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
 :doc:`place-2` (a trial of placement without timing), :doc:`place-3`,
 :doc:`grid-1`, :doc:`vt-1` and :doc:`route-4` (the first full run of the
 flow with the new grid, the flavour swap stage and the ECO's clock pin
-edits, with trial ``vt-2`` of the setup swaps).
+edits, with trial ``vt-2`` of the setup swaps) and :doc:`vt-3` (the swap
+stage with its port skew pass on route-4's ECO database, through to GDS and
+signoff).
 
-``signoff.csv`` holds the signoff figures of ``route-4``, written by the full
+``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.

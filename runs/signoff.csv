@@ -7,11 +7,11 @@ ibcref,core_area_um2,42832.7
 ibcref,die_area_um2,44664.9
 ibcref,excepted_endpoints,704
 ibcref,exceptions,16
-ibcref,hold_slack_ns,0.003835
+ibcref,hold_slack_ns,0.003399
 ibcref,max_delays_ns,1
 ibcref,period_ns,1
-ibcref,power_mw,92.8319
-ibcref,setup_slack_ns,-0.007798
+ibcref,power_mw,92.8636
+ibcref,setup_slack_ns,0.006506
 ibcref,synth_cells,69410
 ibcref,timed_endpoints,62942
 ibcref,wire_length_um,925369

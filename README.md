@@ -12,29 +12,35 @@ that is no longer resident. The block also keeps the palette predictor
 snapshot for wavefront restart. It is one flat block on ASAP7, built only from
 the yield-approved cell list, for a 1.0 GHz core clock.
 
-![Final layout, run route-4](runs/route-4/layout.png)
+![Final layout, run route-4 (vt-3 changed only cell flavours)](runs/route-4/layout.png)
 
 ## Status
 
-The design is not signed off. The figures below come from run `route-4`,
-which built the frozen RTL (commit `a375cc4`) with the flow of commit
-`9c8ab24` from synthesis to the final database, GDS and views on this
-machine (`runs/route-4.rst`). The full signoff run on its final database and
-GDS, in both modes at SS, TT and FF, failed two checks: setup at SS by 7.8 ps
-on 3 endpoints, and port skew. Both misses stand in `signoff/pending`.
-SRAM timing and power rest on the typical-only macro views (timing with a
-10% derate), so every slack through a macro, the power and the IR drop are
+The design is signed off: the full `signoff run` on the final database and
+GDS of run `vt-3`, in both modes at SS, TT and FF, gave SIGNOFF PASS with
+nothing pending, and the project's own checks pass. Run `vt-3` is route-4's
+routed and ECO database (frozen RTL `a375cc4`, flow of commit `9c8ab24`)
+with the flavour swap stage, the final stage, GDS and views of commit
+`56ae748` (`runs/vt-3.rst`, `runs/route-4.rst`). The build ran stage by
+stage, and each stage's inputs match commit `56ae748` by content; a `make
+signoff` from an empty build folder has not been run on this commit. SRAM
+timing and power rest on the typical-only macro views (timing with a 10%
+derate), so every slack through a macro, the power and the IR drop are
 estimates.
 
-Closed (figures from `route-4`):
+Closed (figures from `vt-3`):
+- Setup is met at SS with +6.5 ps, and hold at SS, TT and FF in both modes
+  (+3.4 ps at FF).
+- Port skew at the port registers is 38.7 ps at SS against 50 ps (30.0 ps
+  at TT, 30.3 ps at FF). The swap stage brings the port registers' clocks
+  towards their mean by changing the flavour of 36 clock buffers.
 - The testbench passes all eleven runs on the RTL, the synthesized netlist
   and the final netlist, with the fixed latency and both fetch intervals at
   their targets, and every protocol-model counterexample has a bench case.
 - Line and branch coverage and the mutant check pass, and both are in CI.
-- Hold is met at SS, TT and FF in both modes (+3.8 ps at FF).
 - Every clock pin is within the 60 ps slew limit at TT, and every data pin
   within its limits of slew, capacitance and fanout.
-- Static IR drop is 2.35% on VDD and 2.13% on VSS against 3% (estimate).
+- Static IR drop is 2.36% on VDD and 2.13% on VSS against 3% (estimate).
 - Signoff's routing, DRC and LVS checks pass, as do equivalence, structure,
   crossings, placement, macros, size, constraints, exceptions, corners,
   parasitics, gate-level simulation, power and the supply grid.
@@ -43,29 +49,16 @@ Closed (figures from `route-4`):
   netlist holds a banned cell, and SLVT is 0.3% of the cells.
 
 Open:
-- Setup at SS misses by 7.8 ps on 3 endpoints in `route-4`, all on the path
-  from `req_y` to the read address of index macro 1. The path carries four
-  hold buffers of the slow flavour, which serve hold on the request
-  registers that share its nets. Commit `2be01cd` adds a setup pass
-  to the flavour swap stage after the ECO, which makes the cells of each
-  failing setup path one flavour faster while their hold room lasts.
-  On route-4's ECO database (trial `vt-2`) the pass made 25 cells faster,
-  and signoff's timing then gives +6.5 ps of setup at SS with hold
-  unchanged (+3.8 ps at FF) and every data slew met. The pass has not yet
-  run inside a full flow run, so the setup row stays in `signoff/pending`.
-- Port skew at SS is 64.6 ps against 50 ps on 29 of 1,318 port registers
-  (`route-4`; eco-2 gave 61.5 ps on 58). The early side is a lane slot
-  register on an early leaf, and the late side is the branch of the core
-  tree that feeds the pool bank registers behind `req_valid`
-  (`runs/eco-2.rst`, `runs/route-4.rst`). No fix has gone into the clock
-  tree stage.
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,423
   cells), and 78,025 cells (fillers aside) in the final database.
 - Two mutants survive (listed in `doc/verification.rst`).
-- CI takes 30 to 41 minutes against the 20-minute aim (1,770 s for
+- The flow's timer puts registers behind clock gates about 10 ps later,
+  relative to the mean of the port registers, than signoff does. The swap
+  stage aims at 38 ps for that reason, and the cause was not looked into.
+- CI takes 30 to 45 minutes against the 20-minute aim (1,770 s for
   `.ci/run` in a clean clone of commit `c588bdf` with an empty home folder,
-  and 2,451 s for commit `4a4c155`, of which global placement took 29
-  minutes).
+  2,451 s for commit `4a4c155`, of which global placement took 29 minutes,
+  and 2,681 s for commit `56ae748` beside a flow stage and a signoff run).
   Timing-driven global placement takes most of it: each of the placer's two
   reweighting points is a full repair and rebuffering of the design on one
   core. Reweighting at one point saved only 3 minutes and worsened TNS, and
@@ -81,33 +74,34 @@ There is no flat timing across a hierarchy to run, because the design is one
 level.
 
 The bench, coverage, mutant, timing, power and layout figures are from the
-full `signoff run --record` of `route-4` (`runs/signoff.csv`), and the scan
+full `signoff run --record` of `vt-3` (`runs/signoff.csv`), and the scan
 shift, SLVT share, banned cells and floorplan figures from the project's
 checks on its final database and netlists. Route-4 took about 5 hours on
 this machine: the first detailed route 1 hour 50 minutes and the ECO, whose
-route starts again from the guides, 2 hours.
+route starts again from the guides, 2 hours. The swap stage of `vt-3` took
+21 minutes.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.0 GHz, slack >= 0 | -7.8 ps on 3 endpoints (extracted, signoff); +6.5 ps with the setup swaps of `2be01cd` | route-4; vt-2 on route-4's ECO database |
-| Hold at SS, TT and FF | slack >= 0 | +13.4 ps at SS, +10.8 ps at TT, +3.8 ps at FF | route-4 |
-| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | route-4 signoff bench |
-| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | route-4 signoff bench |
-| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | route-4 signoff bench |
-| Coverage of lines and branches | 90% | passes; 99.8% and 99.6% when last read out, on the same RTL and bench | route-4 signoff; figures route-3 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route-4 signoff |
-| Placed instances | about 50,000 | 78,025 cells in the final database, fillers aside | route-4 |
+| Core clock, setup at SS | 1.0 GHz, slack >= 0 | +6.5 ps (extracted, signoff) | vt-3 |
+| Hold at SS, TT and FF | slack >= 0 | +13.4 ps at SS, +10.8 ps at TT, +3.4 ps at FF | vt-3 |
+| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | vt-3 signoff bench |
+| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | vt-3 signoff bench |
+| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | vt-3 signoff bench |
+| Coverage of lines and branches | 90% | passes; 99.8% and 99.6% when last read out, on the same RTL and bench | vt-3 signoff; figures route-3 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | vt-3 signoff |
+| Placed instances | about 50,000 | 78,025 cells in the final database, fillers aside | vt-3 |
 | Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | route-4 |
-| SLVT share of instances | at most 28% | 0.3% (212 of 78,025 cells) | route-4, final |
-| Banned cells, synthesis to final route | none | none | route-4 |
-| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | route-4 |
-| No control output unknown after reset | four-state simulation | passes on the synthesized netlist | route-4, make four-state |
-| Clock pin slew | at most 60 ps at TT | met | route-4 |
-| Port skew at port registers | at most 50 ps | 64.6 ps at SS (29 of 1,318) | route-4 |
-| DRC | no class beyond a stock block's | signoff drc and routing pass; no router marker | route-4 |
-| LVS | clean | signoff lvs passes | route-4 |
-| Power of the workload | none stated | 92.8 mW at TT, macros at their stated powers (estimate) | route-4 |
-| Static IR drop | 3% per rail | 2.35% VDD, 2.13% VSS (estimate) | route-4 |
+| SLVT share of instances | at most 28% | 0.3% (232 of 78,025 cells) | vt-3, final |
+| Banned cells, synthesis to final route | none | none | vt-3 |
+| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | vt-3 |
+| No control output unknown after reset | four-state simulation | passes on the synthesized netlist | vt-3, make four-state |
+| Clock pin slew | at most 60 ps at TT | 51.8 ps | vt-3 |
+| Port skew at port registers | at most 50 ps | 38.7 ps at SS, 30.0 ps at TT, 30.3 ps at FF | vt-3 |
+| DRC | no class beyond a stock block's | signoff drc and routing pass; no router marker | vt-3 |
+| LVS | clean | signoff lvs passes | vt-3 |
+| Power of the workload | none stated | 92.9 mW at TT, macros at their stated powers (estimate) | vt-3 |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.13% VSS (estimate) | vt-3 |
 | Signals on M1 to M7, M8 and M9 for power | as stated | routes on M2 to M7 | route-4 |
 
 ## Using the repository
