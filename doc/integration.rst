@@ -120,6 +120,21 @@ Ports                          Clock         Direction Outside the block
 Scan ports                     shift clocks  in, out   3.0 ns
 ============================== ============= ========= ========================
 
+The budgets count from the mean clock arrival at the block's port registers,
+which is the block's clock insertion delay:
+
+============= ======== ======== ========
+Clock         SS       TT       FF
+============= ======== ======== ========
+``clk_core``  384 ps   283 ps   227 ps
+``clk_recon`` 202 ps   147 ps   116 ps
+============= ======== ======== ========
+
+These are the figures of the signoff of run vt-3. Every port register's clock
+lies within 50 ps of the mean at each corner. Balance the neighbours' clocks
+to arrive this much after the block's clock ports, or take the difference from
+the budgets.
+
 Each input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and each output as
 loaded with 4 fF. If a neighbour drives more weakly or loads more heavily,
 buffer the net outside the block. Every output comes straight from a register.
