@@ -5,8 +5,9 @@ Lomnica-ibcref is placed in each encode core as one hard block of about 180 x
 250 um, with the reconstruction stage and the block-vector search on its west
 side and the cost engine on its east side. This page gives what the chip must
 provide and what it receives. The port behaviour is specified in
-:doc:`interface`, and the block's construction in :doc:`plan`. RTL freeze is
-not declared yet, so the outline and the pin positions can still change.
+:doc:`interface`, and the block's construction in :doc:`plan`. The RTL is
+frozen, and the outline and pin positions below are those of the signed-off
+layout.
 
 Clocks
 ------
