@@ -97,3 +97,48 @@ slvt-share-selftest: | $(VIEWS_BUILD)
 	  > $(VIEWS_BUILD)/slvt_over_50.out
 	@grep -q "slvt_share: PASS" $(VIEWS_BUILD)/slvt_over_50.out
 	@echo "slvt_share selftest: PASS"
+
+# check pins and corner order of the timing and physical views
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --top $(DESIGN_TOP)
+VIEWS_CHECKED = --lef $(VIEWS_BUILD)/$(DESIGN_TOP).lef --netlist $(VIEWS_BUILD)/$(DESIGN_TOP).v \
+  $(foreach corner,ss tt ff,--liberty $(corner)=$(VIEWS_BUILD)/$(DESIGN_TOP)_$(corner).lib)
+
+# Leave the view files out of the prerequisites, so that this target never starts OpenROAD.
+.PHONY: check-views
+check-views:
+	$(CHECK_VIEWS) $(VIEWS_CHECKED)
+
+# run the check on the small view set with one file swapped: case name, good file, its stand-in
+VIEWS_CASES = tests/cases/views
+VIEWS_SELFTEST = build/test/check_views
+VIEWS_GOOD = --lef $(VIEWS_CASES)_good.lef --netlist $(VIEWS_CASES)_good.v \
+  $(foreach corner,ss tt ff,--liberty $(corner)=$(VIEWS_CASES)_good_$(corner).lib)
+define views_case
+	$(CHECK_VIEWS) $(subst $(2),$(3),$(VIEWS_GOOD)) > $(VIEWS_SELFTEST)/$(1).out
+endef
+
+# the check fails on an FF arc with SS delays, a missing arc, a missing pin and a missing file
+.PHONY: check-views-selftest
+check-views-selftest:
+	@mkdir -p $(VIEWS_SELFTEST)
+	@echo "check_views selftest: fast view with the slow delays of ref_data[1]"
+	@$(call views_case,ff_slow_arc,_good_ff.lib,_ff_slow_arc.lib); test $$? -eq 1
+	@grep -q "FAIL arc clk_core -> ref_data\[1\] (rising_edge) cell_rise\[0\] ff 662.51196 not below ss 662.51196" \
+	  $(VIEWS_SELFTEST)/ff_slow_arc.out
+	@grep -q "FAIL arc clk_core -> ref_data\[1\] (rising_edge) cell_fall\[0\] ff 677.86957 not below ss 677.86957" \
+	  $(VIEWS_SELFTEST)/ff_slow_arc.out
+	@grep -q "FAIL delay arcs out of corner order or missing (2 faults)" $(VIEWS_SELFTEST)/ff_slow_arc.out
+	@echo "check_views selftest: typical view without the req_ready arc"
+	@$(call views_case,tt_missing_arc,_good_tt.lib,_tt_missing_arc.lib); test $$? -eq 1
+	@grep -q "FAIL arc clk_core -> req_ready (rising_edge) is missing at tt" $(VIEWS_SELFTEST)/tt_missing_arc.out
+	@echo "check_views selftest: LEF without ref_data[0]"
+	@$(call views_case,lef_missing_pin,_good.lef,_lef_missing_pin.lef); test $$? -eq 1
+	@grep -q "FAIL lef lacks 1 of 5 signal pins: ref_data\[0\]$$" $(VIEWS_SELFTEST)/lef_missing_pin.out
+	@echo "check_views selftest: no netlist"
+	@$(call views_case,missing_file,$(VIEWS_CASES)_good.v,$(VIEWS_SELFTEST)/none.v); test $$? -eq 1
+	@grep -q "FAIL missing view files: $(VIEWS_SELFTEST)/none.v" $(VIEWS_SELFTEST)/missing_file.out
+	@echo "check_views selftest: good view set"
+	@$(CHECK_VIEWS) $(VIEWS_GOOD) > $(VIEWS_SELFTEST)/good.out
+	@grep -q "check_views: PASS 5 signal pins agree in all five views" $(VIEWS_SELFTEST)/good.out
+	@grep -q "check_views: PASS 3 arcs (6 delay tables) ordered ff < tt < ss" $(VIEWS_SELFTEST)/good.out
+	@echo "check_views selftest: PASS"

@@ -62,6 +62,7 @@ step_beside function signoff_only build/test/function -j 12 --only lock,design,b
 step model make model-test
 step cells make check-cells-selftest
 step slvt make slvt-share-selftest
+step views make check-views-selftest
 step flow make ci-flow
 step floorplan-check make check-floorplan-selftest CHECK_PLACED=build/flow/global_place.odb
 
