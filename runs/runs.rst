@@ -85,6 +85,8 @@ Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC          
             swaps                                                  passes
 ``place-2`` global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
 ``place-2`` global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells
+``place-4`` global place    -104.5    -589      -37.4     not run  not run        synthesis buffers
+                                                                                  removed first
 =========== =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -95,7 +97,8 @@ Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
 flow with the new grid, the flavour swap stage and the ECO's clock pin
 edits, with trial ``vt-2`` of the setup swaps) and :doc:`vt-3` (the swap
 stage with its port skew pass on route-4's ECO database, through to GDS and
-signoff).
+signoff), and :doc:`place-4` (placement after removing the synthesis
+buffers).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.
