@@ -241,6 +241,16 @@ includes the block's insertion delay, which the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock port give for balancing the chip's
 tree.
 
+There is no timing model of the scan shift mode. In that mode ``scan_en`` is
+held high, and OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, so a model written from the shift constraints leaves out
+the arcs of every register behind a clock gate. Such a model was written once
+and had arcs for only one of the 16 ``scan_out`` ports and for no
+``ref_data`` bit. The functional models have no ``scan_out`` arcs either,
+because the scan outputs are held low when ``scan_mode`` is low. Time the
+chip's scan shift paths flat, with ``ibcref.v``, ``ibcref.spef`` and
+``ibcref_shift.sdc``.
+
 ``ibcref_views.sdc`` is the functional SDC without its ``set_driving_cell``
 line. The timing model would otherwise count the port driver into every arc,
 the clock port's included, and the block's hold would then look better at the
@@ -260,6 +270,10 @@ Command                                Result
 ====================================== ==============================================
 ``make views``                         Every view above from ``build/flow/final.odb``
 ``make views VIEWS_ODB=path``          The same views from another routed database
+``make check-views``                   Checks that the LEF, the netlist and the three
+                                       Liberty models give the same pins, and that every
+                                       delay arc is shorter at FF than at TT and at TT
+                                       than at SS
 ``make slvt-share NETLIST=path``       SLVT share of a netlist or DEF against the
                                        specification's limit of 28%
 ====================================== ==============================================

@@ -14,4 +14,5 @@ signoff: gds views
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FLOW_BUILD)/final.v || failed=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final.v || failed=1; \
 	$(MAKE) --no-print-directory four-state || failed=1; \
+	$(MAKE) --no-print-directory check-views || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every check passed"; else echo "signoff: some checks FAILED"; exit 1; fi
