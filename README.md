@@ -47,6 +47,10 @@ Closed (figures from `vt-3`):
 - The scan chains shift correctly in simulation on the final netlist, no
   control output is unknown after reset in the four-state simulation, no
   netlist holds a banned cell, and SLVT is 0.3% of the cells.
+- The hand-off views give the same 1,276 signal pins in the LEF, the netlist
+  and the SS, TT and FF Liberty models, and each of the models' 1,047 delay
+  arcs is shorter at FF than at TT and at TT than at SS (`make check-views`
+  on the views of `vt-3`).
 
 Open:
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,423
@@ -68,8 +72,10 @@ Open:
   more wire at global routing (`runs/place-2.rst`), so the flow keeps the
   default. Loading the slow corner alone for placement took 23.8 minutes
   against 30.6 beside it, with the first point's rebuffering alone 11 minutes
-  on one core (`runs/place-3.rst`). No form of the timing-driven placer that
-  was tried gets below 20 minutes.
+  on one core (`runs/place-3.rst`). Removing the synthesis buffers first
+  took about 31 minutes, because the first point then has more to repair
+  (`runs/place-4.rst`). No form of the timing-driven placer that was tried
+  gets below 20 minutes.
 
 There is no flat timing across a hierarchy to run, because the design is one
 level.
@@ -109,12 +115,13 @@ route starts again from the guides, 2 hours. The swap stage of `vt-3` took
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The checks that CI runs: signoff's lock, design, bench, coverage and mutants; the model tests; the self-tests of the banned-cell, SLVT and floorplan checks; the flow to global placement with its checks, the SLVT share and `signoff run --early` |
+| `make test` | The checks that CI runs: signoff's lock, design, bench, coverage and mutants; the model tests; the self-tests of the banned-cell, SLVT, view and floorplan checks; the flow to global placement with its checks, the SLVT share and `signoff run --early` |
 | `make model` | The two protocol models under rumur (about 6 minutes, outside CI) |
 | `make place` | The flow from synthesis to detailed placement, one database a stage under `build/flow/` |
 | `make check-cells` | The banned-cell check on every netlist that has been built |
 | `make route`, `make gds` | The flow on through detailed routing and the ECO stage to the final database and its GDS |
 | `make views` | The hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) |
+| `make check-views` | Pins of the views against each other, and the delay arcs' order from FF to SS |
 | `make signoff` | GDS and views, the full signoff run and the project's own checks |
 | `make scan-shift`, `make four-state` | The scan shift and four-state simulations |
 
