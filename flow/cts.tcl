@@ -185,8 +185,11 @@ sta::redirect_file_end
 # repair setup at the slow corner, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# legalize the repairs without mirroring
+# After the hold repair optimize_mirroring flipped a different handful of cells
+# in each of three runs from the same database, so the stage did not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
