@@ -10,84 +10,87 @@ tree on the clocks are propagated, with parasitics estimated from placement
 (``cts``) or from the global routes (``global route``). The ``final`` row
 is from the extracted parasitics, as signoff timed them.
 
-=========== =============== ========= ========= ========= ======== ============== =====================
-Run         Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC            Size
-=========== =============== ========= ========= ========= ======== ============== =====================
-``place-0`` global place    -148.2    -1,065    -45.8     not run  not run        about 9,950 um2
-``place-1`` global place    -135.5    -3,098    -26.3     not run  not run        10,007 um2 (synthesis)
-``place-1`` repair          +2.4      0         -40.0     not run  not run
-``place-1`` detail place    +2.0      0         -40.2     not run  not run        11,093 um2, 77,180
-                                                                                  instances
-``route-1`` cts             +1.9      0         -119.7    not run  not run        89,281 instances
-``route-1`` global route    -6.6      -66       -123.6    0        not run        90,578 instances
-``route-1`` detail route    not timed not timed not timed 0        5,970 router
-                                                                   markers when
-                                                                   stopped in the
-                                                                   third
-                                                                   iteration
-``route-2`` cts             -14.7     -47       -129.2    not run  not run        84,610 instances
-``route-2`` global route    -12.8     -26       -131.7    0        not run        84,962 instances
-``route-2`` detail route    not timed not timed not timed 0        65 router
-                                                                   markers after
-                                                                   4 iterations
-``route-2`` final           -10.7     -16       -107.7    0        65 markers,    12,003 um2 cells,
-                                                                   signoff DRC    44,665 um2 die
-                                                                   passes
-``eco-1``   ECO route       not timed not timed not timed 0        4 router       76,423 cells (fillers
-                                                                   markers after  aside)
-                                                                   64 iterations
-``eco-1``   final           -38.0     -173      -46.4     0        4 markers,
-                                                                   signoff DRC
-                                                                   passes
-``route-3`` global place    -105.3    -1,636    -27.5     not run  not run        69,423 cells
-                                                                                  (synthesis)
-``route-3`` cts             -12.2     -16       -46.8     not run  not run        5,180 hold buffers
-``route-3`` global route    +4.0      0         -42.2     0        not run
-``route-3`` detail route    not timed not timed not timed 0        98 router
-                                                                   markers after
-                                                                   4 iterations
-``route-3`` ECO             +18.1     0         -23.3     0        stopped in its 77,257 cells (fillers
-            (before route)                                         first route    aside, final)
-                                                                   iteration
-``route-3`` final (route's  -8.6      -9        -47.5     0        98 markers,
-            database)                                              signoff DRC
-                                                                   passes
-``eco-2``   ECO route       not timed not timed not timed 0        0 router       77,571 cells (fillers
-                                                                   markers after  aside, final)
-                                                                   8 iterations
-``eco-2``   final           +10.5     0         -10.0     0        0 markers,     12,092 um2 cells
-                                                                   signoff DRC
-                                                                   passes
-``grid-1``  final, M8 and   not timed not timed not timed 0        DRC not run,   IR 2.35% VDD,
-            M9 rebuilt                                             signoff        2.13% VSS
-                                                                   routing passes (estimate)
-``route-4`` global place    -105.3    -1,636    -27.5     not run  not run        the same
-                                                                                  figures as route-3
-``place-3`` global place    -92.2     -2,178    not timed not run  not run        SS views alone
-``route-4`` cts             -12.2     -16       -46.8     not run  not run        5,180 hold buffers
-``route-4`` global route    -5.2      -9        -47.6     0        not run        1,088,944 um of
-                                                                                  wire
-``route-4`` detail route    not timed not timed not timed 0        96 router      925,750 um of wire
-                                                                   markers after
-                                                                   4 iterations
-``route-4`` ECO route       not timed not timed not timed 0        0 router       3 clock pins
-                                                                   markers after  re-homed, 5 clock
-                                                                   7 iterations   buffers added
-``route-4`` final           -7.8      -13       +3.8      0        0 markers,     78,025 cells (fillers
-                                                                   signoff DRC    aside, final)
-                                                                   passes
-``vt-1``    final, flavours +10.5     0         -2.1      0        DRC not run    9 cells slower,
-            swapped                                                               3 faster
-``vt-2``    final, setup    +6.5      0         +3.8      0        DRC not run    25 cells faster
-            swaps
-``vt-3``    final, port     +6.5      0         +3.4      0        0 markers,     36 clock buffers and
-            skew and setup                                         signoff DRC    35 other cells swapped
-            swaps                                                  passes
-``place-2`` global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
-``place-2`` global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells
-``place-4`` global place    -104.5    -589      -37.4     not run  not run        synthesis buffers
-                                                                                  removed first
-=========== =============== ========= ========= ========= ======== ============== =====================
+============= =============== ========= ========= ========= ======== ============== =====================
+Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC            Size
+============= =============== ========= ========= ========= ======== ============== =====================
+``place-0``   global place    -148.2    -1,065    -45.8     not run  not run        about 9,950 um2
+``place-1``   global place    -135.5    -3,098    -26.3     not run  not run        10,007 um2 (synthesis)
+``place-1``   repair          +2.4      0         -40.0     not run  not run
+``place-1``   detail place    +2.0      0         -40.2     not run  not run        11,093 um2, 77,180
+                                                                                    instances
+``route-1``   cts             +1.9      0         -119.7    not run  not run        89,281 instances
+``route-1``   global route    -6.6      -66       -123.6    0        not run        90,578 instances
+``route-1``   detail route    not timed not timed not timed 0        5,970 router
+                                                                     markers when
+                                                                     stopped in the
+                                                                     third
+                                                                     iteration
+``route-2``   cts             -14.7     -47       -129.2    not run  not run        84,610 instances
+``route-2``   global route    -12.8     -26       -131.7    0        not run        84,962 instances
+``route-2``   detail route    not timed not timed not timed 0        65 router
+                                                                     markers after
+                                                                     4 iterations
+``route-2``   final           -10.7     -16       -107.7    0        65 markers,    12,003 um2 cells,
+                                                                     signoff DRC    44,665 um2 die
+                                                                     passes
+``eco-1``     ECO route       not timed not timed not timed 0        4 router       76,423 cells (fillers
+                                                                     markers after  aside)
+                                                                     64 iterations
+``eco-1``     final           -38.0     -173      -46.4     0        4 markers,
+                                                                     signoff DRC
+                                                                     passes
+``route-3``   global place    -105.3    -1,636    -27.5     not run  not run        69,423 cells
+                                                                                    (synthesis)
+``route-3``   cts             -12.2     -16       -46.8     not run  not run        5,180 hold buffers
+``route-3``   global route    +4.0      0         -42.2     0        not run
+``route-3``   detail route    not timed not timed not timed 0        98 router
+                                                                     markers after
+                                                                     4 iterations
+``route-3``   ECO             +18.1     0         -23.3     0        stopped in its 77,257 cells (fillers
+              (before route)                                         first route    aside, final)
+                                                                     iteration
+``route-3``   final (route's  -8.6      -9        -47.5     0        98 markers,
+              database)                                              signoff DRC
+                                                                     passes
+``eco-2``     ECO route       not timed not timed not timed 0        0 router       77,571 cells (fillers
+                                                                     markers after  aside, final)
+                                                                     8 iterations
+``eco-2``     final           +10.5     0         -10.0     0        0 markers,     12,092 um2 cells
+                                                                     signoff DRC
+                                                                     passes
+``grid-1``    final, M8 and   not timed not timed not timed 0        DRC not run,   IR 2.35% VDD,
+              M9 rebuilt                                             signoff        2.13% VSS
+                                                                     routing passes (estimate)
+``route-4``   global place    -105.3    -1,636    -27.5     not run  not run        the same
+                                                                                    figures as route-3
+``place-3``   global place    -92.2     -2,178    not timed not run  not run        SS views alone
+``route-4``   cts             -12.2     -16       -46.8     not run  not run        5,180 hold buffers
+``route-4``   global route    -5.2      -9        -47.6     0        not run        1,088,944 um of
+                                                                                    wire
+``route-4``   detail route    not timed not timed not timed 0        96 router      925,750 um of wire
+                                                                     markers after
+                                                                     4 iterations
+``route-4``   ECO route       not timed not timed not timed 0        0 router       3 clock pins
+                                                                     markers after  re-homed, 5 clock
+                                                                     7 iterations   buffers added
+``route-4``   final           -7.8      -13       +3.8      0        0 markers,     78,025 cells (fillers
+                                                                     signoff DRC    aside, final)
+                                                                     passes
+``vt-1``      final, flavours +10.5     0         -2.1      0        DRC not run    9 cells slower,
+              swapped                                                               3 faster
+``vt-2``      final, setup    +6.5      0         +3.8      0        DRC not run    25 cells faster
+              swaps
+``vt-3``      final, port     +6.5      0         +3.4      0        0 markers,     36 clock buffers and
+              skew and setup                                         signoff DRC    35 other cells swapped
+              swaps                                                  passes
+``place-2``   global place    -344.5    -235,218  -27.2     not run  not run        not timing driven
+``place-2``   global route    -523.9    -118,276  -435.4    2 gcells not run        82,737 cells
+``place-4``   global place    -104.5    -589      -37.4     not run  not run        synthesis buffers
+                                                                                    removed first
+``rebuild-1`` global route    +4.0      0         -42.2     0        not run        1,084,809 um of
+                                                                                    wire, empty build
+                                                                                    folder
+============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
 :doc:`route-2`, :doc:`eco-1` (the ECO stage on route-2's routed database),
@@ -97,8 +100,9 @@ Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
 flow with the new grid, the flavour swap stage and the ECO's clock pin
 edits, with trial ``vt-2`` of the setup swaps) and :doc:`vt-3` (the swap
 stage with its port skew pass on route-4's ECO database, through to GDS and
-signoff), and :doc:`place-4` (placement after removing the synthesis
-buffers).
+signoff), :doc:`place-4` (placement after removing the synthesis
+buffers) and :doc:`rebuild-1` (a rebuild in an empty build folder, which
+found the tree stage's mirroring changing from run to run).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.
