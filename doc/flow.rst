@@ -9,9 +9,16 @@ inputs changes: its scripts, the database or netlist before it, the RTL, the
 constraints and its settings are hashed into ``build/flow/<stage>.hash``, and
 that file is rewritten only when the hash differs.
 
-OpenROAD runs with 8 threads. The flow reads every ASAP7 cell flavour (LVT, RVT
-and SLVT) at the SS and FF corners, and the three SRAM macros by their typical
-views.
+OpenROAD runs with 8 threads, and the routing stages with 14. The flow reads
+every ASAP7 cell flavour (LVT, RVT and SLVT) at the SS and FF corners, and the
+three SRAM macros by their typical views.
+
+At a fixed thread count every stage up to global routing gives the same
+database byte for byte from the same inputs. The tree stage legalizes its
+repairs without ``optimize_mirroring``, because that command mirrored a
+different handful of cells in each run there, and global routing then moved
+by about 9 ps of setup (``runs/rebuild-1.rst``). Detailed routing and the
+later stages have not been run twice to check that they repeat.
 
 Running the flow
 ----------------

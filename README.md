@@ -22,8 +22,15 @@ nothing pending, and the project's own checks pass. Run `vt-3` is route-4's
 routed and ECO database (frozen RTL `a375cc4`, flow of commit `9c8ab24`)
 with the flavour swap stage, the final stage, GDS and views of commit
 `56ae748` (`runs/vt-3.rst`, `runs/route-4.rst`). The build ran stage by
-stage, and each stage's inputs match commit `56ae748` by content; a `make
-signoff` from an empty build folder has not been run on this commit. SRAM
+stage, and each stage's inputs matched commit `56ae748` by content.
+
+A rebuild in an empty build folder (`runs/rebuild-1.rst`) repeated every
+stage byte for byte up to the clock tree stage, whose `optimize_mirroring`
+mirrored a different handful of cells in each run. So `make` cannot rebuild
+`vt-3`'s database exactly. Commit `119e3dc` takes the mirroring out of the
+tree stage, and the flow then repeats through global routing, but it changes
+the layout from the tree stage on, and the flow at that commit has not yet
+been run through detailed routing, the ECO and signoff. SRAM
 timing and power rest on the typical-only macro views (timing with a 10%
 derate), so every slack through a macro, the power and the IR drop are
 estimates.
@@ -53,6 +60,10 @@ Closed (figures from `vt-3`):
   on the views of `vt-3`).
 
 Open:
+- The flow at commit `119e3dc` and later (the tree stage without mirroring)
+  has not been run to sign-off. Its rebuild from an empty build folder
+  reached global routing with +4.0 ps of setup and no overflow
+  (`rebuild-1`); the signed-off figures are those of `vt-3`.
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,423
   cells), and 78,025 cells (fillers aside) in the final database.
 - Two mutants survive (listed in `doc/verification.rst`).
