@@ -53,6 +53,12 @@ rebuild's tree database gave identical databases. Without the mirroring the
 tree stage ends at -11.4 ps of setup (TNS -15 ps) and -47.5 ps of hold before
 global routing, against -12.2 ps, -16 ps and -46.8 ps with it.
 
+The same clone, updated to the fixed flow, then ran the tree stage and
+global routing again (``rebuild-2`` in the table of runs). The tree stage gave
+the same database as the two trial runs, and global routing ended with
++2.7 ps of setup (TNS 0), -49.8 ps of hold ahead of the ECO, no overflow and
+1,092,080 um of wire.
+
 What it means for the signed-off design
 ---------------------------------------
 

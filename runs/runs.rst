@@ -90,6 +90,9 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
 ``rebuild-1`` global route    +4.0      0         -42.2     0        not run        1,084,809 um of
                                                                                     wire, empty build
                                                                                     folder
+``rebuild-2`` global route    +2.7      0         -49.8     0        not run        1,092,080 um of
+                                                                                    wire, tree stage
+                                                                                    without mirroring
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,

@@ -62,8 +62,10 @@ Closed (figures from `vt-3`):
 Open:
 - The flow at commit `119e3dc` and later (the tree stage without mirroring)
   has not been run to sign-off. Its rebuild from an empty build folder
-  reached global routing with +4.0 ps of setup and no overflow
-  (`rebuild-1`); the signed-off figures are those of `vt-3`.
+  reached global routing with +2.7 ps of setup, -49.8 ps of hold ahead of
+  the ECO and no overflow (`rebuild-2` in `runs/rebuild-1.rst`), close to
+  route-4's -5.2 ps and -47.6 ps there. The signed-off figures are those of
+  `vt-3`.
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,423
   cells), and 78,025 cells (fillers aside) in the final database.
 - Two mutants survive (listed in `doc/verification.rst`).
