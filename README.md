@@ -75,8 +75,12 @@ Open:
 - CI takes 30 to 45 minutes against the 20-minute aim (1,770 s for
   `.ci/run` in a clean clone of commit `c588bdf` with an empty home folder,
   2,451 s for commit `4a4c155`, of which global placement took 29 minutes,
-  2,681 s for commit `56ae748` beside a flow stage and a signoff run, and
-  2,035 s for commit `5358411` alone).
+  2,681 s for commit `56ae748` beside a flow stage and a signoff run,
+  2,035 s for commit `5358411` alone, and 2,013 s for commit `119e3dc`, of
+  which the flow to global placement took 1,971 s, with a rebuild's tree and
+  routing stages beside it for the first 22 minutes). In an empty build
+  folder alone on the machine, synthesis takes 4.8 minutes and global
+  placement 21.2 (`runs/rebuild-1.rst`).
   Timing-driven global placement takes most of it: each of the placer's two
   reweighting points is a full repair and rebuffering of the design on one
   core. Reweighting at one point saved only 3 minutes and worsened TNS, and
