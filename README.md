@@ -16,8 +16,8 @@ the yield-approved cell list, for a 1.0 GHz core clock.
 
 ## Status
 
-The design is signed off: the full `signoff run` on the final database and
-GDS of run `vt-3`, in both modes at SS, TT and FF, gave SIGNOFF PASS with
+The design is signed off on the database of run `vt-3`: the full
+`signoff run` on its final database and GDS, in both modes at SS, TT and FF, gave SIGNOFF PASS with
 nothing pending, and the project's own checks pass. Run `vt-3` is route-4's
 routed and ECO database (frozen RTL `a375cc4`, flow of commit `9c8ab24`)
 with the flavour swap stage, the final stage, GDS and views of commit
