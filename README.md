@@ -75,7 +75,8 @@ Open:
   signoff's own SS parasitics the flow's timer gives the same arrival at the
   gated register `g_lane[0].u_lane.g_middle[1].slot[81]` as with the flow's
   (321.3 ps with the early derate, against 319.5 ps in signoff), so the
-  difference lies in the mean. It was not looked into further.
+  rest of the difference lies in how each computes the mean and its
+  derates. It was not looked into further.
 - CI takes 30 to 45 minutes against the 20-minute aim (1,770 s for
   `.ci/run` in a clean clone of commit `c588bdf` with an empty home folder,
   2,451 s for commit `4a4c155`, of which global placement took 29 minutes,
