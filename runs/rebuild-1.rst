@@ -57,7 +57,11 @@ The same clone, updated to the fixed flow, then ran the tree stage and
 global routing again (``rebuild-2`` in the table of runs). The tree stage gave
 the same database as the two trial runs, and global routing ended with
 +2.7 ps of setup (TNS 0), -49.8 ps of hold ahead of the ECO, no overflow and
-1,092,080 um of wire.
+1,092,080 um of wire. Its detailed route on 14 threads took 1 hour 47 minutes
+and left 108 router markers after 4 iterations (29,642, 4,002, 2,804, 108),
+against route-4's 96 (29,678, 4,091, 2,928, 96). The ECO, which routes every
+net again, was started and then stopped, so this rebuild has no final
+database.
 
 What it means for the signed-off design
 ---------------------------------------
@@ -67,4 +71,4 @@ gives, so ``make`` cannot rebuild it byte for byte, with or without the fix.
 The flow at ``119e3dc`` repeats through global routing. Detailed routing on
 14 threads, the ECO and the flavour swap stage were not run twice, so whether
 they repeat is not known, and the flow at ``119e3dc`` has not yet been run
-through sign-off.
+through the ECO and sign-off.

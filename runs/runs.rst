@@ -93,6 +93,9 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
 ``rebuild-2`` global route    +2.7      0         -49.8     0        not run        1,092,080 um of
                                                                                     wire, tree stage
                                                                                     without mirroring
+``rebuild-2`` detail route    not timed not timed not timed 0        108 router     ECO stopped, no
+                                                                   markers after  final database
+                                                                   4 iterations
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,

@@ -30,7 +30,7 @@ mirrored a different handful of cells in each run. So `make` cannot rebuild
 `vt-3`'s database exactly. Commit `119e3dc` takes the mirroring out of the
 tree stage, and the flow then repeats through global routing, but it changes
 the layout from the tree stage on, and the flow at that commit has not yet
-been run through detailed routing, the ECO and signoff. SRAM
+been run through the ECO and signoff. SRAM
 timing and power rest on the typical-only macro views (timing with a 10%
 derate), so every slack through a macro, the power and the IR drop are
 estimates.
@@ -64,7 +64,9 @@ Open:
   has not been run to sign-off. Its rebuild from an empty build folder
   reached global routing with +2.7 ps of setup, -49.8 ps of hold ahead of
   the ECO and no overflow (`rebuild-2` in `runs/rebuild-1.rst`), close to
-  route-4's -5.2 ps and -47.6 ps there. The signed-off figures are those of
+  route-4's -5.2 ps and -47.6 ps there, and its detailed route left 108
+  router markers (route-4: 96) for the ECO to clear. The ECO, the swap
+  stage and signoff were not run on it. The signed-off figures are those of
   `vt-3`.
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,423
   cells), and 78,025 cells (fillers aside) in the final database.
