@@ -94,8 +94,8 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
                                                                                     wire, tree stage
                                                                                     without mirroring
 ``rebuild-2`` detail route    not timed not timed not timed 0        108 router     ECO stopped, no
-                                                                   markers after  final database
-                                                                   4 iterations
+                                                                     markers after  final database
+                                                                     4 iterations
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
