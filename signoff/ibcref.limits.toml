@@ -105,3 +105,9 @@ max = 3.0
 [[goal]]
 figure = "bench_fetch_interval_incompressible"
 max = 7.0
+
+# outline at RTL freeze, 52% starting utilization and 1.4 aspect (die about 179.2 x 249.2 um)
+[[goal]]
+figure = "die_area_um2"
+min = 44600
+max = 44700
