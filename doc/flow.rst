@@ -9,16 +9,33 @@ inputs changes: its scripts, the database or netlist before it, the RTL, the
 constraints and its settings are hashed into ``build/flow/<stage>.hash``, and
 that file is rewritten only when the hash differs.
 
-OpenROAD runs with 8 threads, and the routing stages with 14. The flow reads
-every ASAP7 cell flavour (LVT, RVT and SLVT) at the SS and FF corners, and the
-three SRAM macros by their typical views.
+The flow reads every ASAP7 cell flavour (LVT, RVT and SLVT) at the SS and FF
+corners, and the three SRAM macros by their typical views.
 
-At a fixed thread count every stage up to global routing gives the same
-database byte for byte from the same inputs. The tree stage legalizes its
-repairs without ``optimize_mirroring``, because that command mirrored a
-different handful of cells in each run there, and global routing then moved
-by about 9 ps of setup (``runs/rebuild-1.rst``). Detailed routing and the
-later stages have not been run twice to check that they repeat.
+Each OpenROAD stage runs at a fixed thread count, set in ``mk/flow.mk`` and
+hashed with the stage's inputs, so that a run at another count is a different
+build and never reuses a database. The table says which stages have been run
+twice from the same input and gave the same database byte for byte.
+
+=================================== ======= ====================================
+Stage                               Threads Run twice from the same input
+=================================== ======= ====================================
+``synth``                           1       Same netlist (``runs/rebuild-1.rst``)
+``floorplan`` to ``detail_place``   8       Same database (``runs/rebuild-1.rst``)
+``cts``                             8       Same database once
+                                            ``optimize_mirroring`` was taken out
+                                            (``runs/rebuild-1.rst``)
+``global_route``                    8       Same database (``runs/rebuild-1.rst``)
+``detail_route``                    14      Not run twice
+``eco``                             14      Not run twice
+extraction                          8       Not run twice
+``eco_vt``                          8       Not run twice
+``final``                           8       Not run twice
+=================================== ======= ====================================
+
+The tree stage legalizes its repairs without ``optimize_mirroring``, because
+that command mirrored a different handful of cells in each run, and global
+routing then moved by about 9 ps of setup.
 
 Running the flow
 ----------------
@@ -60,13 +77,13 @@ Stage            Work
 ``synth``        Yosys: RTL through ``read_slang``, flat synthesis, flops mapped
                  to LVT ``DFFHQN``, logic mapped by ABC to LVT and RVT cells at
                  SS for 1000 ps, never to a banned cell
-``floorplan``    Core size from the synthesized area, tracks, macros and pins
-                 placed by query
+``floorplan``    A tie cell for every constant load, core size from the
+                 synthesized area, tracks, macros and pins placed by query
 ``pdn``          Supply grid from M1 to M9, macro connections
 ``taps``         Well taps and end caps, rows cut around the macros
 ``scan``         Scan flops, clock gate test enables, 16 chains stitched by
                  location
-``global_place`` Timing-driven global placement
+``global_place`` Timing-driven global placement (without timing drive in CI)
 ``repair``       Port buffers, ``repair_design``, ``repair_timing`` at SS
 ``detail_place`` Legal placement, reports and picture
 ``cts``          Clock trees with the macro clock pins on buffers of their own,
@@ -74,7 +91,7 @@ Stage            Work
                  clock leaf, the constraints read again, setup and hold repair
 ``global_route`` Routing on M2 to M7 and repair on the routed parasitics
 ``detail_route`` Fillers and decaps, then detailed routing
-``eco``          Tie split, repair on extracted parasitics, every net routed
+``eco``          Repair on extracted parasitics, the touched nets routed
                  again
 ``eco_vt``       Flavour swaps on the ECO's extracted parasitics, no routing
 ``final``        Final database, netlist, DEF and SPEF, routed timing report
@@ -104,6 +121,13 @@ either list, and reports the physical-only cells apart.
 
 Floorplan
 ---------
+
+Synthesis maps each constant to a single tie cell, so the constant-zero net
+would reach 68 pins across the die (the reserved index bits and four lane
+registers) with 1.8 ns of slew at SS, which the design repair leaves alone.
+The floorplan stage therefore gives every tie load a tie cell of its own
+(``repair_tie_fanout``) before anything is placed, and global placement puts
+each beside its load.
 
 The core is sized for a starting utilization of 52% (cells and macros over the
 core) and is 1.4 times as tall as it is wide. With the synthesized cell area
@@ -232,7 +256,13 @@ the chains again, as described below.
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.50. At 0.60 the
+Global placement is timing driven at a target density of 0.50. CI places
+without timing drive (``PLACE_TIMING_DRIVEN=0``), which takes about 3 minutes
+instead of about 21, because its checks at placement (unconstrained
+endpoints, constraints that match nothing, macros, supplies, utilization,
+keep-outs, pins and chains) do not depend on how well the cells are placed.
+The setting is hashed with the stage's inputs, so ``make place`` and ``make
+signoff`` never reuse a database placed that way. At 0.60 the
 cells filled the pool channels and the west band to the target while about a
 third of the free area stayed empty, and the hold buffers added later made the
 channels hard to route. The scan stage's rough placement keeps 0.60, since it
@@ -281,7 +311,7 @@ of every flavour first, then routes for 3 iterations and saves the database
 with whatever markers are left.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database of the frozen
-design and makes four kinds of change before it routes again:
+design and makes three kinds of change before it routes again:
 
 - It moves each clock buffer that drives a register whose clock slew exceeds
   55 ps at SS, and that stands more than 10 um from its loads' centre, to that
@@ -295,10 +325,6 @@ design and makes four kinds of change before it routes again:
   drives the register alone. In run eco-2 the move alone left three such
   registers over the slew limit at TT, the worst 113 um from its leaf
   buffer.
-- It gives every load of a tie cell a tie cell of its own. Synthesis maps each
-  constant to a single tie cell, and the constant-zero net reached 52 pins
-  across the die (the reserved index bits and four lane registers) with 1.8 ns
-  of slew at SS, which the design repair leaves alone.
 - It reads the extracted parasitics of the route (``flow/route_spef.tcl``),
   repairs slew, then setup with a 15 ps margin and hold with a 10 ps margin at
   both corners, and delays by ``BUFx2`` cells, on the input's own pin, any

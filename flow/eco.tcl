@@ -189,20 +189,6 @@ foreach name $slow_clock_pins {
 }
 puts "eco: $clock_rehomed far clock pins moved to a nearer leaf, $clock_split given a buffer"
 
-# give every tie load its own tie cell
-# Synthesis maps each constant to one tie cell, and the constant-zero net
-# spans the die from one TIELO to 52 pins (index write data and four lane
-# registers) with 1.8 ns of slew, which the design repair does not touch.
-set tie_ports {}
-foreach cell [get_cells -filter "ref_name =~ TIE*" *] {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  dict set tie_ports [get_property $cell ref_name]/[get_property $output lib_pin_name] 1
-}
-foreach tie [dict keys $tie_ports] {
-  repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
-}
-puts "eco: [llength [get_cells -filter "ref_name =~ TIE*" *]] tie cells from [dict size $tie_ports] kinds"
-
 # repair on the extracted parasitics
 # The slew margin covers the change of each wire when every net is routed
 # again below (eco-2 left 4 pins up to 7.6 ps over the limit).

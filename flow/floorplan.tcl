@@ -5,8 +5,25 @@ read_lef $::env(LEF_TECH)
 foreach lef [concat $::env(LEF_CELLS) $::env(LEF_MACRO)] {
   read_lef $lef
 }
+foreach lib $::env(LIBS_SS) {
+  read_liberty $lib
+}
 read_verilog $build/synth.v
 link_design $::env(DESIGN_TOP)
+
+# give every tie load its own tie cell
+# Synthesis maps each constant to one tie cell, so the constant-zero net would
+# span the die from one TIELO to 68 pins (index write data and four lane
+# registers) with 1.8 ns of slew. Placement then puts each new tie beside its load.
+set tie_ports {}
+foreach cell [get_cells -filter "ref_name =~ TIE*" *] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  dict set tie_ports [get_property $cell ref_name]/[get_property $output lib_pin_name] 1
+}
+foreach tie [dict keys $tie_ports] {
+  repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
+}
+puts "floorplan: [llength [get_cells -filter "ref_name =~ TIE*" *]] tie cells of [dict size $tie_ports] kinds"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

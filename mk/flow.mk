@@ -7,6 +7,25 @@ DESIGN_JSON ?= design.json
 DESIGN_TOP  := ibcref
 THREADS     := 8
 OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# thread count of each stage
+# The counts are fixed and hashed with each stage's inputs, because a result
+# can depend on the count. The routing stages run alone on the machine, so
+# they take 14 of the 15 cores.
+override THREADS_floorplan    := 8
+override THREADS_pdn          := 8
+override THREADS_taps         := 8
+override THREADS_scan         := 8
+override THREADS_global_place := 8
+override THREADS_repair       := 8
+override THREADS_detail_place := 8
+override THREADS_cts          := 8
+override THREADS_global_route := 8
+override THREADS_detail_route := 14
+override THREADS_eco          := 14
+override THREADS_eco_vt       := 8
+override THREADS_final        := 8
+override THREADS_extraction   := 8
 ASAP7       := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB   := $(ASAP7)/lib/NLDM
 
@@ -98,7 +117,10 @@ SCAN_SETTINGS := SCAN_CHAINS=16 SCAN_RECON_CHAINS=1 SCAN_SYNC_FIRST_STAGE=first_
 SCAN_ENV = $(SCAN_SETTINGS) SCAN_STRIP=10 PLACE_DENSITY=0.60 SCAN_OUT_GATE=AND2x2_ASAP7_75t_R
 
 # global placement
-GLOBAL_PLACE_ENV = PLACE_DENSITY=0.50
+# CI places without timing drive (PLACE_TIMING_DRIVEN=0). The setting is part
+# of the stage's hashed inputs, so a timing run never reuses such a database.
+PLACE_TIMING_DRIVEN ?= 1
+GLOBAL_PLACE_ENV = PLACE_DENSITY=0.50 PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
 
 # repair
 REPAIR_ENV = SETUP_MARGIN=0
@@ -122,9 +144,6 @@ GLOBAL_ROUTE_ENV = CLOCK_WIRE_LAYER=M5 ROUTING_ADJUSTMENT=0.25 ROUTING_ADJUSTMEN
 # Each flavour needs its own fillers, because a filler must carry the implant
 # of the cells beside it.
 FILL_CELLS := $(foreach vt,$(FLOW_VT),$(foreach c,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(c)_ASAP7_75t_$(vt)))
-# The routing stages run alone on the machine, so they take 14 of the 15 cores.
-THREADS_detail_route := 14
-THREADS_eco := 14
 # The first route stops after 3 iterations, about 90 minutes here. The ECO
 # times and extracts its database, then routes every net again.
 DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=3 FILL_CELLS="$(FILL_CELLS)"
@@ -150,10 +169,10 @@ FINAL_ENV = RCX_RULES=$(RCX_RULES) FINAL_SOURCE=$(FINAL_SOURCE)
 # one OpenROAD stage: name, previous database or netlist, settings, extra inputs
 define openroad_stage
 $(FLOW_BUILD)/$(1).hash: $(2) $(4) FORCE
-	$$(call stage_hash,flow/$(1).tcl $(2) $(4),$(FLOW_ENV) $(3))
+	$$(call stage_hash,flow/$(1).tcl $(2) $(4),$(FLOW_ENV) $(3) THREADS=$(THREADS_$(1)))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
-	@echo "flow: running $(1)"
-	@env $(FLOW_ENV) $(3) openroad -no_init -no_splash -threads $$(or $$(THREADS_$(1)),$$(THREADS)) -exit -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > $(FLOW_BUILD)/$(1).out 2>&1 \
+	@echo "flow: running $(1) on $(THREADS_$(1)) threads"
+	@env $(FLOW_ENV) $(3) openroad -no_init -no_splash -threads $(THREADS_$(1)) -exit -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > $(FLOW_BUILD)/$(1).out 2>&1 \
 	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/$(1).log | tail -5; grep -Ev "^\[(INFO|WARNING)" $(FLOW_BUILD)/$(1).out | tail -5; exit 1; }
 .PHONY: $(1)
 $(1): $(FLOW_BUILD)/$(1).odb
@@ -170,13 +189,13 @@ $(eval $(call openroad_stage,cts,$(FLOW_BUILD)/detail_place.odb,$(CTS_ENV),flow/
 $(eval $(call openroad_stage,global_route,$(FLOW_BUILD)/cts.odb,$(GLOBAL_ROUTE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,detail_route,$(FLOW_BUILD)/global_route.odb,$(DETAIL_ROUTE_ENV)))
 
-# parasitics of a routed database, in a session of its own
+# parasitics of a routed database and its timing at each corner, in a session of its own
 define spef_stage
 $(FLOW_BUILD)/$(1)_spef.hash: $(FLOW_BUILD)/$(1).odb FORCE
-	$$(call stage_hash,flow/route_spef.tcl $(FLOW_BUILD)/$(1).odb,$(FLOW_ENV) RCX_RULES=$(RCX_RULES))
+	$$(call stage_hash,flow/route_spef.tcl flow/libraries.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/$(1).odb,$(FLOW_ENV) RCX_RULES=$(RCX_RULES) THREADS=$(THREADS_extraction))
 $(FLOW_BUILD)/$(1).spef: $(FLOW_BUILD)/$(1)_spef.hash
 	@echo "flow: extracting $(1)"
-	@env $(FLOW_ENV) RCX_RULES=$(RCX_RULES) SPEF_STAGE=$(1) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_spef.log flow/route_spef.tcl > /dev/null \
+	@env $(FLOW_ENV) RCX_RULES=$(RCX_RULES) SPEF_STAGE=$(1) openroad -no_init -no_splash -threads $(THREADS_extraction) -exit -log $(FLOW_BUILD)/$(1)_spef.log flow/route_spef.tcl > /dev/null \
 	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/$(1)_spef.log | tail -5; rm -f $$@; exit 1; }
 endef
 
