@@ -299,25 +299,105 @@ Mutants
 -------
 
 ``signoff run signoff/ibcref.toml --only mutants`` draws 30 mutants over all
-modules and 20 more in control logic. In the run on commit ``a0cf49a`` (bench
-with the border sweep, the mixed-size ring and the crop offset cases) every
-other mutant was caught, and two survived:
+modules and 20 more in control logic. In the sign-off run on the frozen RTL
+(commit ``a375cc4``) every other mutant was caught or set aside, and two
+survived. Both are within the bars of the check (26 of 30 and 14 of 20).
 
-============================================= ================================
-Survivor                                      Why no port shows it
-============================================= ================================
-Bank 1's index write enable stuck at 1 at the The write address, data and mask
-macro (``sram_index``)                        registers hold the last write,
-                                              so the macro writes the same
-                                              word again, which changes no
-                                              entry. No test is known that
-                                              reaches it from the ports.
-The condition that loads the crop's pending   The offset that it loads is held
-y offset stuck at 1 (``crop``)                by the fetch pipeline until the
-                                              next fetch, so loading it every
-                                              cycle gives the same value. No
-                                              test is known that reaches it.
-============================================= ================================
+You check the two survivors with a proof instead of a test:
 
-Both are within the bars of the check (26 of 30 and 14 of 20), and both stay
-listed until a test or a proof settles them.
+.. code-block:: sh
+
+   make mutant-proofs
+   make mutant-proofs-selftest
+
+``formal/mutant_proof.py`` applies the survivor's patch from ``formal/`` to a
+copy of the unit, renames the copy's modules and builds a miter of the unit
+and the mutant (``formal/*_miter.sv``). Both copies get the same inputs in
+every cycle and start from the all-zero state, which is also the start of the
+sign-off's own proofs. Yosys reads the RTL with ``read_slang`` and models the
+clock gates' latches and the index macro model as written (``clk2fflogic``).
+yosys-abc then folds the two half cycles of the clock into one step
+(``phase``) and merges the registers of the two copies by signal
+correspondence (``scorr``, two-cycle induction). A proof passes only when
+every assertion reduces to constant false. Otherwise a bounded check looks
+for a counterexample and ``pdr`` gets 120 s, and an undecided result fails.
+Every line of output names its step, and a failure names the port that
+differs and the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Survivor
+     - Level and environment of the proof
+     - Result
+   * - Bank 1's index write enable stuck at 1 at the macro (``sram_index``,
+       ``formal/mutant_index_enable.patch``)
+     - ``index_store`` with the project's model of the index macro, because
+       at ``sram_index`` alone the write address, data and mask are free
+       while the enable is low. Every input is free, except that
+       ``write_valid`` is never high while ``core_reset`` is high.
+     - Equivalent at ``read_data`` under that environment (``scorr``, 57 s).
+       The design does not keep the environment, so the mutant stays a
+       survivor.
+   * - The condition that loads the crop's pending y offset stuck at 1
+       (``crop``, ``formal/mutant_crop_pending_y.patch``)
+     - ``crop`` with ``scan_en`` low and every other input free, except
+       that ``fetch_offset_y`` changes only at an edge that raises
+       ``fetch_valid`` or ends a cycle of ``core_reset``. A second check
+       proves that ``fetch_accept`` keeps this rule with all of its own
+       inputs free (``formal/fetch_accept_guarantee.sv``).
+     - Equivalent at ``ref_valid``, ``ref_error`` and ``ref_data``
+       (``scorr``, 58 s), and the rule proved on ``fetch_accept``
+       (``scorr``, 2 s). The crop's outputs drive only block ports, so the
+       mutant is equivalent at the ports of ``ibcref`` in functional mode from
+       the zero start.
+
+The crop proof holds at the package's setting of two decoders per lane. Scan
+shift is not covered, because ``scan_en`` only reaches the clock gates' test
+enable and is held low.
+
+The index proof needs its environment. The allocator drives
+``index_write_valid`` from its state register, which ``core_reset`` clears
+at the next edge, so a core reset that starts in a clear, mark or index cycle
+has ``write_valid`` and ``core_reset`` high together. ``index_store`` then
+loads the write registers while ``write_enable_q`` is reset, and the unit
+drops that write. The mutant writes it at the next edge and again at every
+edge until the next index write. With that case let through, the miter fails:
+
+.. code-block:: sh
+
+   python3 formal/mutant_proof.py index_store \
+     --mutant formal/mutant_index_enable.patch --define WRITE_DURING_RESET
+
+reports ``read_data differs between the unit and its mutant in cycle 3``.
+From a power-up state with a nonzero write mask, the mutant also writes the
+registers' power-up value before the first write, which the zero start leaves
+out. After a core reset every fetch is an error fetch until the next picture
+start, and each CTU's slot is cleared before its first tile is published, so
+the extra write is not expected to reach a port. That argument spans the
+allocator, the index banks and ``fetch_accept``, and no proof at that level
+was run.
+
+``make mutant-proofs-selftest`` runs the same script on planted mutants in
+``tests/cases/`` and passes only when each one fails and names the expected
+output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Planted mutant
+     - Failure seen
+   * - ``mutant_index_enable_low.patch`` (index write enable stuck at 0)
+     - ``read_data`` differs in cycle 3
+   * - ``mutant_crop_pending_y_never.patch`` (pending y offset never loaded)
+     - ``ref_data`` differs in cycle 8
+   * - ``mutant_fetch_offset_every_cycle.patch`` (``fetch_offset_y`` loaded
+       in every cycle)
+     - ``offset_held`` fails in cycle 5
+
+The times above are from one run on the shared 15-core build machine under
+full load, in which ``make mutant-proofs`` took 118 s (59 s with
+``make -j2``) and ``make mutant-proofs-selftest`` took 37 s, with at most
+0.5 GB of memory.
