@@ -345,20 +345,26 @@ touching a wire. The L, R and SL flavours of a cell have the same outline and
 pins and differ only in their implant layer, so a swap keeps the route as it
 is. On the extracted parasitics of the ECO's database the stage
 
-- brings the clock arrivals of the registers on port paths (a port reaches
-  their data or scan input, or they start a path to an output) towards their
-  clock's mean. Each register more than half of 3.8% of the period from the
-  mean, the farthest first, gets its clock buffer, or the first buffer above
-  it with a twin, one flavour slower if it is early and one flavour faster if
-  it is late. A swap is kept when it lowers the sum of the distances past
-  3.8% of the period, does not widen the largest distance by more than 1 ps,
-  leaves the slew at the buffer's loads under 55 ps or as it was, and keeps
-  the worst setup and hold slack above 5 ps and 3 ps or as they were. The
-  search runs up to three times. The limit is 5% of the period, and the
-  pass aims lower because sign-off put route-4's earliest register about
-  10 ps further from the mean than the flow's timer;
-- makes the cells of each hold path with less than 3 ps of slack one flavour
-  slower (SL to L, L to R), launching register included. It tries only cells
+- brings the clock arrivals of the registers on port paths (a clocked path
+  from an input ends at them, or they start a path to an output) towards
+  their clock's mean, as sign-off measures it: each register's arrival is
+  taken midway between its early and late latency at SS, and the mean counts
+  every register of the clock. Each register more than half of 4.5% of the
+  period from the mean, the farthest first, gets its clock buffer, or the
+  first buffer above it with a twin, one flavour slower if it is early and
+  one flavour faster if it is late. A swap is kept when it lowers the sum of
+  the distances past 4.5% of the period, does not widen the largest distance
+  by more than 1 ps, leaves the slew at the buffer's loads under 55 ps or as
+  it was, and keeps the worst setup and hold slack above 5 ps and 9 ps or as
+  they were. The search runs up to three times. The limit is 5% of the
+  period. The flow's figure agrees with sign-off's within 0.1 ps at SS and
+  FF (``runs/timer-1.rst``), and the 5 ps left cover TT, which the flow does
+  not time;
+- makes the cells of each hold path with less than 9 ps of slack one flavour
+  slower (SL to L, L to R), launching register included. The target is above
+  zero because a session with both corners drops an arc of the newer FF views
+  of the RVT ``XOR2``, ``XNOR2`` and ``HA`` cells and reads FF hold up to
+  5.9 ps higher than sign-off does. It tries only cells
   whose output has at least 30 ps of setup slack, the one with the most first,
   and keeps a swap only while that output keeps at least 15 ps. If the path
   still misses, the capturing register is tried too, and kept only if the

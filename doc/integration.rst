@@ -121,8 +121,8 @@ Ports                          Clock         Direction Outside the block
 Scan ports                     shift clocks  in, out   3.0 ns
 ============================== ============= ========= ========================
 
-The budgets count from the mean clock arrival at the block's port registers,
-which is the block's clock insertion delay:
+The budgets count from the register nearest the mean clock arrival over
+every register of the clock, which is the block's clock insertion delay:
 
 ============= ======== ======== ========
 Clock         SS       TT       FF

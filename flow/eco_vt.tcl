@@ -4,11 +4,12 @@
 set build $::env(FLOW_BUILD)
 read_db $build/eco.odb
 
+# read the parasitics with the constraints, which pick the port budgets'
+# reference register on the routed clock tree when they are read
 set ::clock_tree_built 1
+set ::routed_parasitics $build/eco.spef
 source flow/libraries.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner ss $build/eco.spef
-read_spef -corner ff $build/eco.spef
 
 source flow/timing_report.tcl
 report_timing_summary $build/reports/eco_vt_before.txt
@@ -46,58 +47,47 @@ proc swap_cell {inst twin reason} {
 }
 
 # find the registers on port paths
-# A register counts when a port reaches its data or scan input, or when it
-# starts a path to an output.
-set port_registers {}
-foreach port [all_inputs -no_clocks] {
-  foreach pin [sta::get_fanout -from $port -endpoints_only -flat] {
-    if {[get_property $pin lib_pin_name] in {D SI}} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-}
-foreach port [all_outputs] {
-  foreach pin [sta::get_fanin -to $port -startpoints_only -flat] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-}
-set port_clock_pins {}
-foreach name [dict keys $port_registers] {
-  set pin [get_pins -quiet $name/CLK]
-  if {$pin eq ""} {
-    continue
-  }
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 1} {
-    dict lappend port_clock_pins [get_full_name $clocks] [get_full_name $pin]
-  }
-}
+set port_clock_pins [port_registers]
 
-# the mean clock arrival, the largest distance from it, the count over a
-# limit and the sum of the distances past it
-proc port_spread {names limit} {
-  set arrivals {}
-  set sum 0.0
-  foreach name $names {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    lappend arrivals $arrival
-    set sum [expr {$sum + $arrival}]
-  }
-  set mean [expr {$sum / [llength $arrivals]}]
+# the largest distance of the port registers' clocks from a mean at SS, the
+# count over a limit and the sum of the distances past it
+proc port_spread {clock names limit mean} {
   set largest 0.0
   set over 0
   set excess 0.0
-  foreach arrival $arrivals {
-    set distance [expr {abs($arrival - $mean)}]
+  foreach name $names {
+    set distance [expr {abs([register_clock_arrival $name $clock ss] - $mean)}]
     set largest [expr {max($largest, $distance)}]
     if {$distance > $limit} {
       incr over
       set excess [expr {$excess + $distance - $limit}]
     }
   }
-  return [list $mean $largest $over $excess]
+  return [list $largest $over $excess]
+}
+
+# every register's clock arrival at SS, by name
+proc clock_arrivals {clock} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners ss]]
+  }
+  return $arrivals
+}
+
+# measure again the registers below a swapped buffer
+# A full measure of the mean takes 10 to 20 s, so only the registers in the
+# buffer's fanout are measured again, and the mean follows their change.
+proc update_arrivals {arrivals_name inst clock} {
+  upvar $arrivals_name arrivals
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  foreach pin [sta::get_fanout -from $output -flat] {
+    set name [get_full_name $pin]
+    if {[dict exists $arrivals $name]} {
+      dict set arrivals $name [register_clock_arrival $name $clock ss]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 }
 
 proc clock_driver {pin} {
@@ -110,13 +100,11 @@ proc clock_driver {pin} {
 # of two scan chains early and the pool bank registers behind req_valid late.
 # An early register's clock buffer, or the first buffer above it that has
 # one, gets a slower flavour and a late one a faster flavour. Registers past
-# half the target are taken too, because moving a large group towards the
-# mean also moves the mean away from the registers that are still over. A
-# swap stays when it shortens the distances past the target without widening
-# the spread, and leaves the worst setup and hold slack above their targets
-# or as they were. The target is under the limit because sign-off put
-# route-4's earliest register about 10 ps further from the mean than this
-# timer does.
+# half the target are taken too, because a swap high in the tree also moves
+# the mean. A swap stays when it shortens the distances past the target
+# without widening the spread, and leaves the worst setup and hold slack
+# above their targets or as they were. The mean counts every register of the
+# clock, as in sign-off.
 proc worst_slack {path_delay} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
 }
@@ -126,11 +114,13 @@ dict for {clock names} $port_clock_pins {
   for {set pass 1} {$pass <= $::env(VT_SKEW_PASSES)} {incr pass} {
     set pass_swaps $skew_swaps
     set refused {}
-    lassign [port_spread $names $limit] mean largest over
+    set arrivals [clock_arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    lassign [port_spread $clock $names $limit $mean] largest over
     puts "eco_vt: $clock pass $pass, [llength $names] port registers, mean [format %.1f $mean] ps, largest distance [format %.1f $largest] ps, $over over [format %.1f $limit] ps"
     set outliers {}
     foreach name $names {
-      set distance [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+      set distance [expr {[register_clock_arrival $name $clock ss] - $mean}]
       if {abs($distance) > $limit / 2.0} {
         lappend outliers [list [expr {abs($distance)}] $name]
       }
@@ -138,8 +128,8 @@ dict for {clock names} $port_clock_pins {
     foreach outlier [lsort -real -decreasing -index 0 $outliers] {
       set name [lindex $outlier 1]
       set pin [get_pins $name]
-      lassign [port_spread $names $limit] mean largest over excess
-      set distance [expr {[get_property $pin arrival_max_rise] - $mean}]
+      lassign [port_spread $clock $names $limit $mean] largest over excess
+      set distance [expr {[register_clock_arrival $name $clock ss] - $mean}]
       if {$excess == 0.0} {
         break
       }
@@ -174,8 +164,10 @@ dict for {clock names} $port_clock_pins {
       foreach load $loads {
         set slew_floor [expr {max($slew_floor, [get_property $load slew_max])}]
       }
+      set kept $arrivals
       swap_cell $inst $twin skew
-      lassign [port_spread $names $limit] new_mean new_largest new_over new_excess
+      set new_mean [update_arrivals arrivals $inst $clock]
+      lassign [port_spread $clock $names $limit $new_mean] new_largest new_over new_excess
       set slew 0.0
       foreach load $loads {
         set slew [expr {max($slew, [get_property $load slew_max])}]
@@ -183,16 +175,18 @@ dict for {clock names} $port_clock_pins {
       if {$new_excess >= $excess || $new_largest > $largest + 1.0 || $slew > $slew_floor
           || [worst_slack max] < $setup_floor || [worst_slack min] < $hold_floor} {
         swap_cell $inst $from undo
+        set arrivals $kept
         dict set refused [get_full_name $inst]/$twin 1
         continue
       }
       incr skew_swaps
+      set mean $new_mean
     }
     if {$skew_swaps == $pass_swaps} {
       break
     }
   }
-  lassign [port_spread $names $limit] mean largest over
+  lassign [port_spread $clock $names $limit $mean] largest over
   puts "eco_vt: $clock after, mean [format %.1f $mean] ps, largest distance [format %.1f $largest] ps, $over over [format %.1f $limit] ps"
 }
 puts "eco_vt: $skew_swaps clock buffers given another flavour for port skew"

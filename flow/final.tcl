@@ -9,13 +9,15 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # extract the routed parasitics
-set ::clock_tree_built 1
-source flow/libraries.tcl
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-read_spef -corner ss $build/final.spef
-read_spef -corner ff $build/final.spef
+
+# read the parasitics with the constraints, which pick the port budgets'
+# reference register on the routed clock tree when they are read
+set ::clock_tree_built 1
+set ::routed_parasitics $build/final.spef
+source flow/libraries.tcl
+set_propagated_clock [all_clocks]
 
 # report setup at the slow corner and hold at the fast one
 sta::redirect_file_begin $build/reports/final.txt

@@ -9,10 +9,9 @@ write_spef $build/$stage.spef
 
 # time the route at each corner on its extracted parasitics
 set ::clock_tree_built 1
+set ::routed_parasitics $build/$stage.spef
 source flow/libraries.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner ss $build/$stage.spef
-read_spef -corner ff $build/$stage.spef
 sta::redirect_file_begin $build/reports/${stage}_extracted.txt
 foreach corner {ss ff} {
   foreach check {max min} {

@@ -40,13 +40,15 @@ if {$::clock_tree_built} {
   puts "views: $corner with ideal clocks, $port_registers registers on the clk_core port"
 }
 
-# read the constraints and the parasitics
+# read the parasitics and the constraints
+# The parasitics come first, so that the constraints pick the port budgets'
+# reference register on the routed clock tree.
+read_spef $::env(VIEWS_SPEF)
+report_parasitic_annotation
 read_sdc $::env(VIEWS_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-read_spef $::env(VIEWS_SPEF)
-report_parasitic_annotation
 
 # write the model
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) $::env(VIEWS_LIB)

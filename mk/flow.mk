@@ -150,16 +150,25 @@ DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=3 F
 
 # timing ECO on the routed database
 # The ECO's route ends at 32 iterations, because a marker left after about 20
-# stays (eco-1 spent iterations 6 to 63 on the same 4 markers).
+# stays (eco-1 spent iterations 6 to 63 on the same 4 markers). The flow's
+# timer matches sign-off's setup within 1.4 ps (runs/timer-1.rst), so the
+# 15 ps setup margin covers what the route of the touched nets changes (about
+# 12 ps in eco-3). The 10 ps hold margin covers the 5.9 ps that the flow reads
+# high at FF and the route's change.
 ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=32 FILL_CELLS="$(FILL_CELLS)" SLEW_MARGIN=5 SETUP_MARGIN=15 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
   HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=12 HOLD_DELAY_SETUP_ROOM=50 \
   CLOCK_SLEW_TARGET=55 CLOCK_MOVE_DISTANCE=10 CLOCK_SPLIT_DISTANCE=50 CLOCK_LEAF_RADIUS=30 CLOCK_LEAF_WINDOW=50 \
   CLOCK_SPLIT_CELL=BUFx4_ASAP7_75t_L
 
 # flavour swaps on the ECO's routed database
-# Hold paths under 3 ps get slower flavours where their cells keep 30 ps of
-# setup slack, and loads over 310 ps of slew get faster drivers.
-ECO_VT_ENV = VT_SKEW_SHARE=0.038 VT_SKEW_PASSES=3 VT_CLOCK_SLEW=55 VT_HOLD_TARGET=3 VT_HOLD_PASSES=3 VT_SETUP_ROOM=30 VT_SETUP_TARGET=5 VT_SETUP_PASSES=3 VT_HOLD_ROOM=15 VT_SLEW_TARGET=310
+# The flow's timer gives sign-off's port skew within 0.1 ps at SS and FF
+# (runs/timer-1.rst), so the skew target is 45 ps against the 50 ps limit,
+# and the rest covers TT, which the flow does not time. At FF a session with
+# both corners drops an arc of the newer RVT XOR2, XNOR2 and HA views and
+# reads hold up to 5.9 ps high, so hold paths under 9 ps get slower flavours
+# where their cells keep 30 ps of setup slack. Loads over 310 ps of slew get
+# faster drivers.
+ECO_VT_ENV = VT_SKEW_SHARE=0.045 VT_SKEW_PASSES=3 VT_CLOCK_SLEW=55 VT_HOLD_TARGET=9 VT_HOLD_PASSES=3 VT_SETUP_ROOM=30 VT_SETUP_TARGET=5 VT_SETUP_PASSES=3 VT_HOLD_ROOM=15 VT_SLEW_TARGET=310
 
 # final database and extraction, from the flavour swaps, the ECO or the route
 RCX_RULES := $(ASAP7)/rcx_patterns.rules

@@ -96,6 +96,9 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
 ``rebuild-2`` detail route    not timed not timed not timed 0        108 router     ECO stopped, no
                                                                      markers after  final database
                                                                      4 iterations
+``timer-1``   vt-3 final,     +6.5      0         +3.4      0        not run        signoff's figures at
+              flow's timer                                                          SS and FF, port skew
+              read as signoff                                                       38.7 ps at SS
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -108,7 +111,8 @@ edits, with trial ``vt-2`` of the setup swaps) and :doc:`vt-3` (the swap
 stage with its port skew pass on route-4's ECO database, through to GDS and
 signoff), :doc:`place-4` (placement after removing the synthesis
 buffers) and :doc:`rebuild-1` (a rebuild in an empty build folder, which
-found the tree stage's mirroring changing from run to run).
+found the tree stage's mirroring changing from run to run) and :doc:`timer-1`
+(the flow's timer against signoff on vt-3's database).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.
