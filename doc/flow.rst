@@ -331,15 +331,25 @@ design and makes three kinds of change before it routes again:
   register data or scan input or macro input whose hold the repair left,
   while that pin keeps at least 50 ps of setup slack.
 
-Then it places the fillers again, removes the wires of every signal net and
-routes the whole design again from its guides, for up to 32 iterations. Routes
-that kept the wires of the nets the ECO had not touched stopped with
-``DRT-1231`` (a pin without an access point) on pins of such nets, one pin
-per run, while a route from the guides has never stopped that way. The first
-route's database therefore serves only for the ECO's timing and extraction.
+Then it places the fillers again and removes the wires of the nets that it
+touched: every net of a cell that was added, moved, mirrored or resized, and
+every net that gained or lost a pin. Every other net keeps its route, the
+clock nets above all. One more kind of net is routed afresh. The scan flops'
+D, SI and SE pins are drawn on M2, so a route can run into such a pin from its
+side, and when the router later rips up a kept net in a window that holds the
+wire's end in the pin but not the pin's access point, it stops with
+``DRT-1231`` ("does not have access point"). That stopped every earlier ECO
+that kept wires, always on such pins (the SE pin of
+``u_compressor.shifted_4[215]`` in two runs, whose kept wire crossed a gcell
+line 9 nm before the access point). The router's windows are bounded by gcell
+lines, so the stage removes the wire of every kept net that meets one of its
+M2 pins in another gcell than the pin's access point (about 2,250 nets).
+Incremental global routing then gives the touched nets new guides, and the
+detailed router routes the nets without wires for up to 32 iterations
+(``runs/eco-3.rst``).
 
-Routing every net again moves the clock arrivals and the slews a little (in
-run eco-2 by up to 37 ps at a register's clock pin), so the last stage before
+The route of the touched nets still moves some clock arrivals and slews a
+little, so the last stage before
 the final database, ``flow/eco_vt.tcl``, mends what that leaves without
 touching a wire. The L, R and SL flavours of a cell have the same outline and
 pins and differ only in their implant layer, so a swap keeps the route as it
