@@ -89,7 +89,8 @@ Stage            Work
 ``cts``          Clock trees with the macro clock pins on buffers of their own,
                  the pool write clocks delayed, the chains stitched again by
                  clock leaf, the constraints read again, setup and hold repair
-``global_route`` Routing on M2 to M7 and repair on the routed parasitics
+``global_route`` Routing on M2 to M7, far clock drivers mended, repair on the
+                 routed parasitics with hold on the failing branches first
 ``detail_route`` Fillers and decaps, then detailed routing
 ``eco``          Repair on extracted parasitics, the touched nets routed
                  again
@@ -305,8 +306,22 @@ hold misses from 792 (-35.1 ns in all) to 420 (-12.1 ns).
 Global routing uses M2 to M7 with the platform's 25% capacity reduction on
 M4 to M7, and 50% on M2 and 40% on M3, which also carry the cells' pin access.
 Detailed routing of run route-1 spent most of its time on M2 end-of-line and
-short markers. The stage then repairs slew, setup and hold on the routed
-parasitics and routes the changed nets again. Detailed routing places the fillers and decaps
+short markers. With the global routes open for incremental change, the stage
+then mends the clock pins over 55 ps of slew at SS as the ECO does (below,
+``flow/clock_mend.tcl``), so that the clock which the first detailed route
+draws is the one the ECO times. It repairs slew and setup on the routed
+parasitics, and then hold in two steps. The hold repair of OpenROAD puts its
+buffer on the first net of a failing path and gives it every failing load of
+that net, and on a request input that net also carries the index read address
+paths, which lost up to 138 ps of setup to such buffers. So each endpoint
+under 10 ps of hold slack first gets a ``BUFx2`` at a time on the first pin of
+its path with 100 ps of setup slack, driving only the failing loads of that
+net that have the same room, in two rounds with the new wires routed between
+them. ``repair_timing -hold`` takes what is left. On rebuild-2's tree this took
+hold at the stage from -49.8 ps to +9.2 ps at FF and setup from +2.7 ps to
++5.2 ps, and the worst request path to an index read address from +2.7 ps
+with 42 ps of hold buffers to +23.6 ps with none. The changed nets are then
+routed again. Detailed routing places the fillers and decaps
 of every flavour first, then routes for 3 iterations and saves the database
 with whatever markers are left.
 

@@ -138,7 +138,16 @@ CTS_ENV = CLOCK_WIRE_LAYER=M5 \
   $(SCAN_SETTINGS)
 
 # global routing, with the platform's capacity reduction and more on M2 and M3
-GLOBAL_ROUTE_ENV = CLOCK_WIRE_LAYER=M5 ROUTING_ADJUSTMENT=0.25 ROUTING_ADJUSTMENT_LOW="M2 0.5 M3 0.4" SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20
+# Clock pins over 55 ps of slew at SS get their driver moved to the loads'
+# centre, a nearer leaf of their own clock or a buffer of their own, in the
+# global routing stage and again in the ECO for what the route left.
+CLOCK_MEND_ENV = CLOCK_SLEW_TARGET=55 CLOCK_MOVE_DISTANCE=10 CLOCK_SPLIT_DISTANCE=50 CLOCK_LEAF_RADIUS=30 CLOCK_LEAF_WINDOW=50 \
+  CLOCK_SPLIT_CELL=BUFx4_ASAP7_75t_L
+# Hold is repaired first on the branch of each failing endpoint, at the first
+# pin of its path with 100 ps of setup slack, so that no setup-critical load
+# sits behind a hold buffer.
+GLOBAL_ROUTE_ENV = CLOCK_WIRE_LAYER=M5 ROUTING_ADJUSTMENT=0.25 ROUTING_ADJUSTMENT_LOW="M2 0.5 M3 0.4" SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
+  HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=12 HOLD_DELAY_SETUP_ROOM=100 $(CLOCK_MEND_ENV)
 
 # fill and detailed routing
 # Each flavour needs its own fillers, because a filler must carry the implant
@@ -156,9 +165,7 @@ DETAIL_ROUTE_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ROUTE_ITERATIONS=3 F
 # 12 ps in eco-3). The 10 ps hold margin covers the 5.9 ps that the flow reads
 # high at FF and the route's change.
 ECO_ENV = ROUTE_BOTTOM_LAYER=M2 ROUTE_TOP_LAYER=M7 ECO_ROUTE_ITERATIONS=32 FILL_CELLS="$(FILL_CELLS)" SLEW_MARGIN=5 SETUP_MARGIN=15 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
-  HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=12 HOLD_DELAY_SETUP_ROOM=50 \
-  CLOCK_SLEW_TARGET=55 CLOCK_MOVE_DISTANCE=10 CLOCK_SPLIT_DISTANCE=50 CLOCK_LEAF_RADIUS=30 CLOCK_LEAF_WINDOW=50 \
-  CLOCK_SPLIT_CELL=BUFx4_ASAP7_75t_L
+  HOLD_DELAY_CELL=BUFx2_ASAP7_75t_R HOLD_DELAY_LIMIT=12 HOLD_DELAY_SETUP_ROOM=50 $(CLOCK_MEND_ENV)
 
 # flavour swaps on the ECO's routed database
 # The flow's timer gives sign-off's port skew within 0.1 ps at SS and FF
@@ -195,7 +202,7 @@ $(eval $(call openroad_stage,global_place,$(FLOW_BUILD)/scan.odb,$(GLOBAL_PLACE_
 $(eval $(call openroad_stage,repair,$(FLOW_BUILD)/global_place.odb,$(REPAIR_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,detail_place,$(FLOW_BUILD)/repair.odb,$(DETAIL_PLACE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,cts,$(FLOW_BUILD)/detail_place.odb,$(CTS_ENV),flow/libraries.tcl flow/scan_reorder.tcl constraints/ibcref_func.sdc))
-$(eval $(call openroad_stage,global_route,$(FLOW_BUILD)/cts.odb,$(GLOBAL_ROUTE_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
+$(eval $(call openroad_stage,global_route,$(FLOW_BUILD)/cts.odb,$(GLOBAL_ROUTE_ENV),flow/libraries.tcl flow/clock_mend.tcl constraints/ibcref_func.sdc))
 $(eval $(call openroad_stage,detail_route,$(FLOW_BUILD)/global_route.odb,$(DETAIL_ROUTE_ENV)))
 
 # parasitics of a routed database and its timing at each corner, in a session of its own
@@ -209,7 +216,7 @@ $(FLOW_BUILD)/$(1).spef: $(FLOW_BUILD)/$(1)_spef.hash
 endef
 
 $(eval $(call spef_stage,detail_route))
-$(eval $(call openroad_stage,eco,$(FLOW_BUILD)/detail_route.odb,$(ECO_ENV),flow/libraries.tcl flow/timing_report.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/detail_route.spef))
+$(eval $(call openroad_stage,eco,$(FLOW_BUILD)/detail_route.odb,$(ECO_ENV),flow/libraries.tcl flow/timing_report.tcl flow/clock_mend.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/detail_route.spef))
 $(eval $(call spef_stage,eco))
 $(eval $(call openroad_stage,eco_vt,$(FLOW_BUILD)/eco.odb,$(ECO_VT_ENV),flow/libraries.tcl flow/timing_report.tcl constraints/ibcref_func.sdc $(FLOW_BUILD)/eco.spef))
 $(eval $(call openroad_stage,final,$(FLOW_BUILD)/$(FINAL_SOURCE).odb,$(FINAL_ENV),flow/libraries.tcl constraints/ibcref_func.sdc))
