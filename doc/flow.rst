@@ -340,11 +340,17 @@ design and makes three kinds of change before it routes again:
   drives the register alone. In run eco-2 the move alone left three such
   registers over the slew limit at TT, the worst 113 um from its leaf
   buffer.
-- It reads the extracted parasitics of the route (``flow/route_spef.tcl``),
-  repairs slew, then setup with a 15 ps margin and hold with a 10 ps margin at
-  both corners, and delays by ``BUFx2`` cells, on the input's own pin, any
-  register data or scan input or macro input whose hold the repair left,
-  while that pin keeps at least 50 ps of setup slack.
+- It reads the extracted parasitics of the route (``flow/route_spef.tcl``)
+  on top of the placement estimate, so that the timer times each net that a
+  repair changes on its placement and every other net on its route. SPEF
+  parasitics stay on a net by its name, and in run eco-3 a net that the slew
+  repair had buffered was still timed on its old, long route, 56 ps slower
+  than once it was routed again. It repairs slew, then setup with a 15 ps
+  margin and hold with a 10 ps margin at both corners, and delays by
+  ``BUFx2`` cells, on the input's own pin, any register data or scan input or
+  macro input whose hold the repair left, while that pin keeps at least
+  50 ps of setup slack. After legalization it repairs hold once more, because
+  the cells pushed aside for the new buffers change their nets.
 
 Then it places the fillers again and removes the wires of the nets that it
 touched: every net of a cell that was added, moved, mirrored or resized, and

@@ -38,6 +38,19 @@ set ::routed_parasitics $build/detail_route.spef
 source flow/libraries.tcl
 set_propagated_clock [all_clocks]
 
+# time changed nets on their placement, every other net on its route
+# The route's parasitics stay on a net by its name, so a net that a repair
+# buffers or whose cells move would keep its old route's delay, which eco-3
+# missed by up to 56 ps of hold. With the placement estimate as the timer's
+# source, the repairs estimate each net they change, and the SPEF read again
+# keeps every other net on its route.
+proc time_on_route {spef} {
+  estimate_parasitics -placement
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+time_on_route $build/detail_route.spef
+
 source flow/timing_report.tcl
 report_timing_summary $build/reports/eco_before.txt
 
@@ -47,16 +60,17 @@ report_timing_summary $build/reports/eco_before.txt
 global_route -start_incremental
 
 # mend the clock pins over the slew target that the route left
+# The mend edits nets outside the timer, so the parasitics are set up again.
 source flow/clock_mend.tcl
+time_on_route $build/detail_route.spef
 
 # repair on the extracted parasitics
 # The slew margin covers the change of each wire when the touched nets are
 # routed again below (eco-2 left 4 pins up to 7.6 ps over the limit).
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
-# delay the inputs that the hold repair left
+# repair hold, then delay the inputs that the repair left
 # The repair leaves a register or macro input whose net also carries a
 # setup-critical path, and stops early when one endpoint cannot be mended, so
 # the buffers go on the input's own pin (data or scan input), one at a time,
@@ -76,25 +90,38 @@ foreach cell [get_cells -filter "ref_name =~ fake*" *] {
   }
 }
 set delay_count 0
-foreach pin $delay_pins {
-  for {set step 0} {$step < $::env(HOLD_DELAY_LIMIT)} {incr step} {
-    set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack >= $::env(HOLD_MARGIN)} {
-      break
+proc repair_hold {} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set added 0
+  foreach pin $::delay_pins {
+    for {set step 0} {$step < $::env(HOLD_DELAY_LIMIT)} {incr step} {
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack >= $::env(HOLD_MARGIN)} {
+        break
+      }
+      if {[get_property $pin slack_max] < $::env(HOLD_DELAY_SETUP_ROOM)} {
+        break
+      }
+      set name eco_hold_$::delay_count
+      insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins $pin -buffer_name $name -net_name ${name}_net
+      incr ::delay_count
+      incr added
     }
-    if {[get_property $pin slack_max] < $::env(HOLD_DELAY_SETUP_ROOM)} {
-      break
-    }
-    set name eco_hold_$delay_count
-    insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins $pin -buffer_name $name -net_name ${name}_net
-    incr delay_count
   }
+  puts "eco: $added delay buffers on [llength $::delay_pins] register and macro inputs"
 }
-puts "eco: $delay_count delay buffers on [llength $delay_pins] register and macro inputs"
+repair_hold
+
+# legalize, then repair hold again on the legal placement
+# Legalization moves the cells beside each new buffer, and their nets are
+# then timed on the new placement.
+detailed_placement
+report_timing_summary $build/reports/eco_legal.txt
+repair_hold
+detailed_placement
 report_timing_summary $build/reports/eco_after.txt
 
-# legalize and fill before routing, so the router sees the decaps
-detailed_placement
+# fill before routing, so the router sees the decaps
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 

@@ -36,6 +36,13 @@ global_route -start_incremental
 # placement is already legal, so nothing moves).
 detailed_placement
 source flow/clock_mend.tcl
+
+# route the mended clock nets before timing them
+# Estimated on their old global routes, the moved drivers' nets kept their
+# long wires, and the repairs then met setup on a clock that the route
+# changed (the bank 1 write gate ended 18 ps short).
+global_route -end_incremental
+global_route -start_incremental
 estimate_parasitics -global_routing
 
 repair_design

@@ -99,6 +99,13 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
 ``timer-1``   vt-3 final,     +6.5      0         +3.4      0        not run        signoff's figures at
               flow's timer                                                          SS and FF, port skew
               read as signoff                                                       38.7 ps at SS
+``eco-3``     ECO route       not timed not timed not timed 0        0 router       touched nets and
+                                                                     markers after  2,250 at M2 pins
+                                                                     7 iterations   routed again
+``eco-3``     ECO database,   -6.1      -7        -9.4      0        not run        rebuild-2's route,
+              extracted                                                             routes kept
+``eco-3``     swaps of        +6.9      0         -2.4      0        not run        one FF hold
+              119e3dc                                                               endpoint left
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -111,8 +118,9 @@ edits, with trial ``vt-2`` of the setup swaps) and :doc:`vt-3` (the swap
 stage with its port skew pass on route-4's ECO database, through to GDS and
 signoff), :doc:`place-4` (placement after removing the synthesis
 buffers) and :doc:`rebuild-1` (a rebuild in an empty build folder, which
-found the tree stage's mirroring changing from run to run) and :doc:`timer-1`
-(the flow's timer against signoff on vt-3's database).
+found the tree stage's mirroring changing from run to run) , :doc:`timer-1`
+(the flow's timer against signoff on vt-3's database) and :doc:`eco-3` (the
+ECO that keeps untouched routes, on rebuild-2's routed database).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.
