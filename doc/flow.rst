@@ -317,11 +317,10 @@ paths, which lost up to 138 ps of setup to such buffers. So each endpoint
 under 10 ps of hold slack first gets a ``BUFx2`` at a time on the first pin of
 its path with 100 ps of setup slack, driving only the failing loads of that
 net that have the same room, in two rounds with the new wires routed between
-them. ``repair_timing -hold`` takes what is left. On rebuild-2's tree this took
-hold at the stage from -49.8 ps to +9.2 ps at FF and setup from +2.7 ps to
-+5.2 ps, and the worst request path to an index read address from +2.7 ps
-with 42 ps of hold buffers to +23.6 ps with none. The changed nets are then
-routed again. Detailed routing places the fillers and decaps
+them. ``repair_timing -hold`` takes what is left. On rebuild-2's tree the stage
+now ends at -1.0 ps of setup (the bank 1 write gate, whose mended clock
+arrives earlier) and +8.4 ps of hold, against +2.7 ps and -45.7 ps at FF
+before (``runs/grt-1.rst``). The changed nets are then routed again. Detailed routing places the fillers and decaps
 of every flavour first, then routes for 3 iterations and saves the database
 with whatever markers are left.
 

@@ -106,6 +106,9 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
               extracted                                                             routes kept
 ``eco-3``     swaps of        +6.9      0         -2.4      0        not run        one FF hold
               119e3dc                                                               endpoint left
+``grt-1``     global route,   -1.0      -1        +8.4      0        not run        hold on failing
+              rebuild-2's                                                           branches first,
+              tree                                                                  clocks mended
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -119,8 +122,10 @@ stage with its port skew pass on route-4's ECO database, through to GDS and
 signoff), :doc:`place-4` (placement after removing the synthesis
 buffers) and :doc:`rebuild-1` (a rebuild in an empty build folder, which
 found the tree stage's mirroring changing from run to run) , :doc:`timer-1`
-(the flow's timer against signoff on vt-3's database) and :doc:`eco-3` (the
-ECO that keeps untouched routes, on rebuild-2's routed database).
+(the flow's timer against signoff on vt-3's database), :doc:`eco-3` (the
+ECO that keeps untouched routes, on rebuild-2's routed database) and
+:doc:`grt-1` (the global routing stage with hold repaired branch by branch
+and far clock drivers mended).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.
