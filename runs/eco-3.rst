@@ -111,7 +111,8 @@ The swap stage found no slower flavour for the last hold endpoint. Signoff
 on the final database and GDS of this trial failed hold at FF by exactly that
 endpoint, -2.36 ps (``header_minimum_next[9]`` to ``header_minimum[4][1]``,
 1 of 30,404 endpoints, in both modes). The flow's timer and signoff agree on
-it to 0.01 ps. The rest of that signoff run (``signoff run signoff/ibcref.toml``,
+it to 0.01 ps. ``eco-3/layout.png`` shows the trial's final database (``flow/picture.tcl``).
+The rest of that signoff run (``signoff run signoff/ibcref.toml``,
 ``-j 8``, on the trial's final database, GDS and rebuild-2's synthesized
 netlist) passed:
 
