@@ -13,6 +13,7 @@ number of cycles after the request. It is one flat block on ASAP7 at 1.0 GHz.
    interface
    plan
    integration
+   pin_order
    verification
    models
    flow

@@ -68,36 +68,35 @@ South        ``scan_en``, ``scan_mode``, ``scan_in``,     34
 
 Signal pins are on M4 on the east and west edges and on M5 on the south edge.
 
-The pin order is fixed in ``constraints/ibcref_pin_order.txt``. Build both
-neighbours' floorplans from that file rather than from this page. Each line names an edge and a port, and a bus is written
+The pin order is fixed in ``constraints/ibcref_pin_order.txt``, which the
+floorplan stage reads. Build both neighbours' floorplans from that file rather
+than from this page. Each line names an edge and a port, and a bus is written
 ``name[first:last]`` in the order of its bits. Pins follow the file's order
 along their edge, from north to south on the west and east edges and from west
-to east on the south edge. The file gives the following order.
+to east on the south edge. :doc:`pin_order` lists every pin and bus of each
+edge with its number along the edge and its layer.
 
-=========== =================================================================
-Edge        Order
-=========== =================================================================
-West        From the north corner, the block-vector search's ports
-            (``req_valid``, ``req_ready``, ``req_picture``, ``req_x``,
-            ``req_y``), then the residency map (``res_valid``,
-            ``res_picture``, ``res_oldest``, ``res_newest``,
-            ``res_written``), then ``clk_core``, ``rst_core_n``,
-            ``clk_recon`` and ``rst_recon_n``, then the reconstruction
-            stream (``rc_tvalid``, ``rc_tready``, ``rc_tlast``,
-            ``rc_tuser``, ``rc_tdata``) down to the south corner. Every bus
-            starts at bit 0.
-East        From the north-east corner, the cost engine's palette port
-            (``pal_valid``, ``pal_last``, ``pal_index``, ``pal_data``), then
-            ``ref_valid``, ``ref_error`` and ``ref_data`` from bit 0 to bit
-            911. The reference block therefore runs in sample order, luma
-            first and Cr last toward the south corner.
-South       ``scan_en`` and ``scan_mode`` at the west end, then each chain's
-            ``scan_in`` and ``scan_out`` side by side, from chain 0 to chain
-            15.
-=========== =================================================================
+``ref_data`` runs from bit 0 just south of ``ref_error`` to bit 911 near the
+south-east corner, which is sample order with luma first and Cr last. The cost
+engine can therefore place its input registers in the same order along its own
+west edge without crossing wires.
 
-Because ``ref_data`` runs in sample order, the cost engine can place its input
-registers in the same order along its own west edge without crossing wires.
+=============================================== ===============================================
+Command                                         Result
+=============================================== ===============================================
+``make pin-tables``                             Writes :doc:`pin_order` from the pin order
+``make check-pin-tables``                       Fails when :doc:`pin_order` differs from the
+                                                tables that the pin order gives now, or when a
+                                                signal pin of ``build/flow/final.odb`` lies on
+                                                another edge or layer, or in another place
+                                                along its edge, than the file gives. Every
+                                                mismatch is printed.
+``make check-pin-tables CHECK_PLACED=path``     The same check on another placed or routed
+                                                database
+=============================================== ===============================================
+
+The final databases of run vt-3 and of the trial of eco-3 pass this check.
+All 1,276 signal pins lie on their edge and layer in the file's order.
 
 Boundary timing
 ---------------
@@ -157,20 +156,116 @@ one, two and three decoders), so the cost engine must be built for the value in
 least three cycles apart, results are also at least three cycles apart. The
 cost engine has no way to stall the output, so it must take every result.
 
-Supply
-------
+Power delivery
+--------------
 
-The block's ``VDD`` and ``VSS`` pins are the stripes of its mesh on M8 and M9.
-Connect the chip's grid to those stripes across the whole block, not only at
-its edges, because the block's IR drop is analysed with every stripe supplied.
-The block uses M1 to M7 for signals and M8 and M9 for the mesh, so route no
-chip signals over it.
+The block has one supply, ``VDD`` and ``VSS``, which also feeds the SRAM
+macros. It has no power switches and no second voltage domain. The block uses M1
+to M7 for signals and M8 and M9 for its grid, so route no chip signals over
+it. Its supply pins
+are its M9 straps, 16 for each rail, and the chip feeds them from flip-chip
+bumps that land on those straps. The block's static IR drop is analysed with
+the supply applied only at the landing points below.
 
-The block is held to a static IR drop of 3% on each rail, measured from its
-own supply pins. The chip's drop up to those pins adds to it and must come out
-of the chip's own share of the budget. The block's analysis takes 1.5 mW for
-each pool macro, 0.8 mW for each index macro and 0.3 mW for the palette macro,
-plus the cell power of the sustained workload.
+Bump map
+~~~~~~~~
+
+The analysis assumes a bump grid of 50 um for each rail, aligned to the
+block's lower left corner, with ``i`` and ``j`` counting from 0:
+
+==== ===================== ===================================================
+Rail Bump centres (um)     Bumps that feed the block
+==== ===================== ===================================================
+VDD  (25 + 50i, 25 + 50j)  20, in columns x = 25 to 175 um and rows y = 25 to
+                           225 um
+VSS  (50i, 50j)            24, in columns x = 0 to 150 um and rows y = 0 to
+                           250 um
+==== ===================== ===================================================
+
+A bump lands on every M9 strap of its rail whose centre lies within 11 um of
+the bump's centre in x. It feeds each such strap at three points 6 um apart,
+at the bump's y and 6 um to either side, and only points inside the core
+(y = 2.16 to 247.05 um) count. The VSS rows at y = 0 and y = 250 um lie on the
+south edge and 0.8 um beyond the north edge, so each of their bumps feeds its
+straps at one point only (y = 6 and y = 244 um).
+
+==== ================================================ ======= ==============
+Rail Landing straps (x, um)                           Straps  Landing points
+==== ================================================ ======= ==============
+VDD  23.0, 33.8, 66.2, 77.0, 120.2, 131.0, 174.2      7 of 16 105
+VSS  6.8, 39.2, 50.0, 60.8, 93.2, 104.0, 147.2, 158.0 8 of 16 112
+==== ================================================ ======= ==============
+
+``scripts/power_sources.py`` writes these points from the rule above and the
+M9 straps of ``flow/pdn.tcl``, and they are the ``[power]`` sources of
+``signoff/ibcref.toml``. If your bumps lie elsewhere, or the block is placed
+off this grid, the block's drop must be analysed again with your landing
+points. :doc:`plan` explains how the strap pitch was chosen for this grid.
+
+Supply grid
+~~~~~~~~~~~
+
+``flow/pdn.tcl`` builds the grid below. Widths and pitches are in um, and the
+pitch is that of each rail.
+
+======= ============ ======= ======= =============================================
+Layer   Direction    Width   Pitch   Use
+======= ============ ======= ======= =============================================
+M1, M2  along rows   0.018           Follow-pins on every row boundary
+M5      vertical     0.12    5.4     Straps, also joining the macros' M4 supply
+                                     bars
+M6      horizontal   0.288   5.4     Straps
+M7      vertical     0.544   10.8    Straps
+M8      horizontal   1.6     10.8    Straps, VDD and VSS alternating every 5.4 um
+M9      vertical     1.6     10.8    Straps and supply pins, VDD and VSS
+                                     alternating every 5.4 um from a VSS strap at
+                                     x = 6.8 um
+======= ============ ======= ======= =============================================
+
+Vias join M1 to M2, M2 to M5, and each strap layer to the next from M5 up to
+M9.
+
+Share of the drop
+~~~~~~~~~~~~~~~~~
+
+The specification limits the block's static IR drop to 3% of the supply on
+each rail, which is 21 mV at the 0.70 V of the TT corner. The drop is
+measured from the M9 landing points, taken as ideal sources at the supply
+voltage, to every cell and macro supply pin in the block. The chip's own drop,
+through the package and bumps up to the landing points, adds to it. The chip
+must therefore hold every landing point of a rail at the supply voltage within
+its own share of the chip's budget, and any spread between landing points
+counts against that share.
+
+The block's timing uses the Liberty corners' voltages at every cell (0.63 V at
+SS, 0.70 V at TT and 0.77 V at FF), without the static drop. Inside the block
+``VDD`` can fall and ``VSS`` can rise by up to 3% each, so allow for this when
+you set the supply at the landing points.
+
+======================================== ============== ===============
+Figure at TT                             vt-3           Trial of eco-3
+======================================== ============== ===============
+Power of the workload                    92.9 mW        92.8 mW
+Of which in the SRAM macros              63.1 mW        63.1 mW
+Current at 0.70 V                        132.7 mA       132.6 mA
+Static drop on ``VDD``                   2.36%, 16.5 mV 2.36%, 16.5 mV
+Static drop on ``VSS``                   2.13%, 14.9 mV 2.13%, 14.9 mV
+======================================== ============== ===============
+
+These figures come from the signoff of each run. The worst ``VDD`` drop lies
+at the index macro of bank 1, and the worst ``VSS`` drop at the index macro of
+bank 2. The power is that of the testbench's sustained workload at 1.0 GHz on
+``clk_core`` and 750 MHz on ``clk_recon``, with the activity of the routed
+netlist. It includes the SRAM macros as their typical views give them, plus
+the macro powers given under Supply (15.5 mW in all). The current is the workload power divided by the nominal
+0.70 V, and is the average current that the chip must supply at the ``VDD``
+landing points and take back at the ``VSS`` points.
+
+The SRAM macros have typical views only, so the power, the current and the
+drop are estimates. The activity comes from a simulation without cell delays,
+so glitch power is not counted. Only the static drop at TT was analysed. The
+dynamic drop, the drop at SS and FF, current density in the straps, peak
+current and the current of each bump were not.
 
 Scan
 ----

@@ -319,6 +319,7 @@ ci-placed-checks:
 	@grep "^ci_checks:" $(FLOW_BUILD)/ci_checks.log
 	$(MAKE) --no-print-directory check-cells check-floorplan CHECK_PLACED=$(FLOW_BUILD)/global_place.odb
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FLOW_BUILD)/global_place.v
+	$(MAKE) --no-print-directory check-pin-tables CHECK_PLACED=$(FLOW_BUILD)/global_place.odb
 
 # early sign-off of global_place, run by ci-flow
 ci-early:

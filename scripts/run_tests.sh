@@ -66,6 +66,7 @@ step views make check-views-selftest
 # CI places without timing drive, which its checks do not need.
 step flow make ci-flow PLACE_TIMING_DRIVEN=0
 step floorplan-check make check-floorplan-selftest CHECK_PLACED=build/flow/global_place.odb
+step pin-tables make check-pin-tables-selftest CHECK_PLACED=build/flow/global_place.odb
 step proofs make --jobs=2 mutant-proofs
 step proofs-selftest make mutant-proofs-selftest
 
