@@ -16,101 +16,93 @@ the yield-approved cell list, for a 1.0 GHz core clock.
 
 ## Status
 
-The design is signed off on the database of run `vt-3`: the full
-`signoff run` on its final database and GDS, in both modes at SS, TT and FF, gave SIGNOFF PASS with
-nothing pending, and the project's own checks pass. Run `vt-3` is route-4's
-routed and ECO database (frozen RTL `a375cc4`, flow of commit `9c8ab24`)
-with the flavour swap stage, the final stage, GDS and views of commit
-`56ae748` (`runs/vt-3.rst`, `runs/route-4.rst`). The build ran stage by
-stage, and each stage's inputs matched commit `56ae748` by content.
+The design is not signed off. It is signed off when one commit's `make
+signoff`, started in an empty build folder, gives SIGNOFF PASS in both modes
+at SS, TT and FF and the project's own checks pass on that build, and no such
+run has finished yet. Run `vt-3` gave SIGNOFF PASS with nothing pending, but
+on a database that was built stage by stage, partly by a tree stage whose
+mirroring did not repeat from run to run (`runs/rebuild-1.rst`), so no
+commit rebuilds it. Its figures below are the latest full set measured by
+signoff, and they are history, not a sign-off of any commit. SRAM timing and
+power rest on the typical-only macro views (timing with a 10% derate), so
+every slack through a macro, the power and the IR drop are estimates.
 
-A rebuild in an empty build folder (`runs/rebuild-1.rst`) repeated every
-stage byte for byte up to the clock tree stage, whose `optimize_mirroring`
-mirrored a different handful of cells in each run. So `make` cannot rebuild
-`vt-3`'s database exactly. Commit `119e3dc` takes the mirroring out of the
-tree stage, and the flow then repeats through global routing, but it changes
-the layout from the tree stage on, and the flow at that commit has not yet
-been run through the ECO and signoff. SRAM
-timing and power rest on the typical-only macro views (timing with a 10%
-derate), so every slack through a macro, the power and the IR drop are
-estimates.
-
-Closed (figures from `vt-3`):
-- Setup is met at SS with +6.5 ps, and hold at SS, TT and FF in both modes
-  (+3.4 ps at FF).
-- Port skew at the port registers is 38.7 ps at SS against 50 ps (30.0 ps
-  at TT, 30.3 ps at FF). The swap stage brings the port registers' clocks
-  towards their mean by changing the flavour of 36 clock buffers.
-- The testbench passes all eleven runs on the RTL, the synthesized netlist
-  and the final netlist, with the fixed latency and both fetch intervals at
-  their targets, and every protocol-model counterexample has a bench case.
-- Line and branch coverage and the mutant check pass, and both are in CI.
-- Every clock pin is within the 60 ps slew limit at TT, and every data pin
-  within its limits of slew, capacitance and fanout.
-- Static IR drop is 2.36% on VDD and 2.13% on VSS against 3% (estimate).
-- Signoff's routing, DRC and LVS checks pass, as do equivalence, structure,
-  crossings, placement, macros, size, constraints, exceptions, corners,
-  parasitics, gate-level simulation, power and the supply grid.
-- The scan chains shift correctly in simulation on the final netlist, no
-  control output is unknown after reset in the four-state simulation, no
-  netlist holds a banned cell, and SLVT is 0.3% of the cells.
-- The hand-off views give the same 1,276 signal pins in the LEF, the netlist
-  and the SS, TT and FF Liberty models, and each of the models' 1,047 delay
-  arcs is shorter at FF than at TT and at TT than at SS (`make check-views`
-  on the views of `vt-3`).
+Since `vt-3` the flow has changed in ways that a clean run must still show:
+- The tree stage no longer mirrors cells, and the flow repeats byte for byte
+  through global routing (`runs/rebuild-1.rst`).
+- The floorplan stage gives every tie load its own tie cell, which the ECO
+  did before.
+- Each OpenROAD stage runs at a fixed thread count that is hashed with its
+  inputs (`doc/flow.rst`).
+- Routed stages read their parasitics before the constraints, so the port
+  budgets' reference register is picked on the routed clock tree, and the
+  swap stage measures port skew as signoff does. On `vt-3`'s database the
+  flow's timer now gives signoff's worst setup and hold at SS and FF and its
+  port skew within 0.1 ps (`runs/timer-1.rst`). The swap stage's skew target
+  is 45 ps and its hold target 9 ps, because a session with both corners
+  reads FF hold up to 5.9 ps high.
+- The ECO keeps the routes of the nets it does not touch. Every earlier
+  attempt stopped with `DRT-1231`, because a kept route that enters a scan
+  flop's M2 pin from its side across a gcell line leaves the pin's access
+  point outside the router's window; such nets are now routed afresh. On
+  `rebuild-2`'s routed database the ECO's route finished with no marker in
+  1 hour 28 minutes and kept 74,001 of 76,742 signal routes and 1,793 of
+  2,046 clock routes (`runs/eco-3.rst`).
+- The global routing stage mends far clock drivers before the first detailed
+  route, and repairs hold on the branch that needs it, so that it no longer
+  puts hold buffers in front of the index read address. On `rebuild-2`'s
+  tree the stage ends at -1.0 ps of setup and +8.4 ps of hold, against
+  +2.7 ps and -45.7 ps at FF before (`runs/grt-1.rst`).
 
 Open:
-- The flow at commit `119e3dc` and later (the tree stage without mirroring)
-  has not been run to sign-off. Its rebuild from an empty build folder
-  reached global routing with +2.7 ps of setup, -49.8 ps of hold ahead of
-  the ECO and no overflow (`rebuild-2` in `runs/rebuild-1.rst`), close to
-  route-4's -5.2 ps and -47.6 ps there, and its detailed route left 108
-  router markers (route-4: 96) for the ECO to clear. The ECO, the swap
-  stage and signoff were not run on it. The signed-off figures are those of
-  `vt-3`.
+- No clean `make signoff` has finished. The first one was started in an
+  empty build folder at commit `7717531`. Before its global routing stage
+  ran, its checkout moved to commit `35a63f2`, which changes only the global
+  routing and ECO scripts among the flow's inputs, so every stage it builds
+  has the inputs of `35a63f2`. It had not finished when this was written.
+- The ECO has not yet given a database that passes. Its trial on
+  `rebuild-2`'s routed database (`runs/eco-3.rst`), carried through the
+  swap stage of commit `119e3dc`, GDS and a full signoff run, gave SIGNOFF
+  FAIL with 28 checks passed and one endpoint of hold at FF 2.36 ps short in
+  both modes; setup was +7.0 ps, port skew 38.8 ps at SS, clock-pin slew
+  51.9 ps, IR drop 2.36% and routing, DRC and LVS passed. The ECO's slew
+  repair had buffered that endpoint's net, which its view kept timing on the
+  old route's parasitics. The ECO now takes the placement estimate for the
+  nets it changes and repairs hold again after legalization, and the global
+  routing stage mends far clock drivers before the first detailed route;
+  neither has been through a route yet.
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,423
-  cells), and 78,025 cells (fillers aside) in the final database.
-- Two mutants survive (listed in `doc/verification.rst`).
-- The flow's timer puts registers behind clock gates about 10 ps later,
-  relative to the mean of the port registers, than signoff does. The swap
-  stage aims at 38 ps for that reason. Parasitics are not the cause: with
-  signoff's own SS parasitics the flow's timer gives the same arrival at the
-  gated register `g_lane[0].u_lane.g_middle[1].slot[81]` as with the flow's
-  (321.3 ps with the early derate, against 319.5 ps in signoff), so the
-  rest of the difference lies in how each computes the mean and its
-  derates. It was not looked into further.
-- CI takes 30 to 45 minutes against the 20-minute aim (1,770 s for
-  `.ci/run` in a clean clone of commit `c588bdf` with an empty home folder,
-  2,451 s for commit `4a4c155`, of which global placement took 29 minutes,
-  2,681 s for commit `56ae748` beside a flow stage and a signoff run,
-  2,035 s for commit `5358411` alone, and 2,013 s for commit `119e3dc`, of
-  which the flow to global placement took 1,971 s, with a rebuild's tree and
-  routing stages beside it for the first 22 minutes). In an empty build
-  folder alone on the machine, synthesis takes 4.8 minutes and global
-  placement 21.2 (`runs/rebuild-1.rst`).
-  Timing-driven global placement takes most of it: each of the placer's two
-  reweighting points is a full repair and rebuffering of the design on one
-  core. Reweighting at one point saved only 3 minutes and worsened TNS, and
-  discarding the changes saves nothing (`runs/route-3.rst`). Placement
-  without timing takes 3 minutes, but it left setup 524 ps short and 23%
-  more wire at global routing (`runs/place-2.rst`), so the flow keeps the
-  default. Loading the slow corner alone for placement took 23.8 minutes
-  against 30.6 beside it, with the first point's rebuffering alone 11 minutes
-  on one core (`runs/place-3.rst`). Removing the synthesis buffers first
-  took about 31 minutes, because the first point then has more to repair
-  (`runs/place-4.rst`). No form of the timing-driven placer that was tried
-  gets below 20 minutes.
+  cells), and 78,025 cells (fillers aside) in `vt-3`'s final database.
+- One mutant survives: bank 1's index write enable stuck at 1. Its proof
+  holds only while no index write coincides with a core reset, which the
+  design does not keep. The crop's pending-y survivor is proved equivalent at
+  the block's ports in functional mode (`doc/verification.rst`).
+- The tree stage still leaves three hold buffers on request paths (on
+  `req_y[9]`, `req_x[6]` and `req_y[5]`), and the ECO's hold repair can add
+  more there, because only the global routing stage repairs hold branch by
+  branch.
+- Detailed routing, the ECO, extraction, the swap stage and the final stage
+  have not been run twice, so whether they repeat byte for byte is unknown.
 
-There is no flat timing across a hierarchy to run, because the design is one
-level.
+CI runs `.ci/run`, which calls `make test`. It places without timing drive
+(`PLACE_TIMING_DRIVEN=0`), because its checks at placement (unconstrained
+endpoints, constraints that match nothing, macros, supplies, utilization,
+keep-outs, pins, chains and routing layers) do not depend on how well the
+cells are placed, and the timing-driven placer alone takes about 21 minutes.
+The setting is hashed with the placement stage's inputs, so `make place` and
+`make signoff` never reuse such a database. In a clean clone with an empty
+home folder, `.ci/run` passed in 651 s for commit `842db24` (7 steps, global
+placement under 3 minutes, beside a routing run and a signoff run) and in
+778 s for commit `35a63f2` (9 steps, with the mutant proofs, beside the tree
+and global routing stages of a flow run). The pin-table check and its
+self-test were added after that and take about 20 s more.
 
-The bench, coverage, mutant, timing, power and layout figures are from the
-full `signoff run --record` of `vt-3` (`runs/signoff.csv`), and the scan
-shift, SLVT share, banned cells and floorplan figures from the project's
-checks on its final database and netlists. Route-4 took about 5 hours on
-this machine: the first detailed route 1 hour 50 minutes and the ECO, whose
-route starts again from the guides, 2 hours. The swap stage of `vt-3` took
-21 minutes.
+The table gives the latest full set of signoff figures, from `vt-3`
+(`runs/signoff.csv`), with the scan shift, SLVT share, banned cells and
+floorplan figures from the project's checks on its final database and
+netlists. They are history: no commit rebuilds that database. Route-4 took
+about 5 hours on this machine, the first detailed route 1 hour 50 minutes and
+the ECO, whose route then started again from the guides, 2 hours.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -120,9 +112,10 @@ route starts again from the guides, 2 hours. The swap stage of `vt-3` took
 | Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | vt-3 signoff bench |
 | Fetch interval, incompressible tiles | at most 7.0 | 7.000 | vt-3 signoff bench |
 | Coverage of lines and branches | 90% | passes; 99.8% and 99.6% when last read out, on the same RTL and bench | vt-3 signoff; figures route-3 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | vt-3 signoff |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; one of the two survivors proved equivalent | vt-3 signoff; make mutant-proofs |
 | Placed instances | about 50,000 | 78,025 cells in the final database, fillers aside | vt-3 |
 | Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | route-4 |
+| Die area (outline at RTL freeze) | 44,600 to 44,700 um2 | 44,665 um2 (179.2 x 249.2 um) | vt-3 signoff |
 | SLVT share of instances | at most 28% | 0.3% (232 of 78,025 cells) | vt-3, final |
 | Banned cells, synthesis to final route | none | none | vt-3 |
 | Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | vt-3 |
@@ -139,7 +132,9 @@ route starts again from the guides, 2 hours. The swap stage of `vt-3` took
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The checks that CI runs: signoff's lock, design, bench, coverage and mutants; the model tests; the self-tests of the banned-cell, SLVT, view and floorplan checks; the flow to global placement with its checks, the SLVT share and `signoff run --early` |
+| `make test` | The checks that CI runs: signoff's lock, design, bench, coverage and mutants; the model tests; the self-tests of the banned-cell, SLVT, view and floorplan checks; the flow to global placement without timing drive, with its checks, the SLVT share and `signoff run --early`; the mutant proofs and their self-test |
+| `make mutant-proofs` | Equivalence proofs of the two surviving mutants (`make mutant-proofs-selftest` shows them failing on planted mutants) |
+| `make check-pin-tables` | The pin order tables of `doc/pin_order.rst` against `constraints/ibcref_pin_order.txt` and the placed pins of a database (`CHECK_PLACED`) |
 | `make model` | The two protocol models under rumur (about 6 minutes, outside CI) |
 | `make place` | The flow from synthesis to detailed placement, one database a stage under `build/flow/` |
 | `make check-cells` | The banned-cell check on every netlist that has been built |
