@@ -61,11 +61,15 @@ Target                     What it does
 ``make four-state``        Four-state simulation after reset in Icarus
 ``make slvt-share``        SLVT share of a netlist (``NETLIST``)
 ``make build/flow/S.png``  Layout picture of stage ``S``
+``make check-pin-tables``  Pin order tables and placed pins (``CHECK_PLACED``)
+                           against the pin order file
+``make mutant-proofs``     Equivalence proofs of the surviving mutants
 ========================== =====================================================
 
 Each check has a self-test (``make check-cells-selftest``,
-``check-floorplan-selftest``, ``slvt-share-selftest``, ``scan-shift-selftest``
-and ``four-state-selftest``) that shows it failing on a bad input from
+``check-floorplan-selftest``, ``slvt-share-selftest``, ``scan-shift-selftest``,
+``four-state-selftest``, ``check-pin-tables-selftest`` and
+``mutant-proofs-selftest``) that shows it failing on a bad input from
 ``tests/cases``.
 
 Stages
