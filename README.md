@@ -92,10 +92,10 @@ cells are placed, and the timing-driven placer alone takes about 21 minutes.
 The setting is hashed with the placement stage's inputs, so `make place` and
 `make signoff` never reuse such a database. In a clean clone with an empty
 home folder, `.ci/run` passed in 651 s for commit `842db24` (7 steps, global
-placement under 3 minutes, beside a routing run and a signoff run) and in
-778 s for commit `35a63f2` (9 steps, with the mutant proofs, beside the tree
-and global routing stages of a flow run). The pin-table check and its
-self-test were added after that and take about 20 s more.
+placement under 3 minutes, beside a routing run and a signoff run), in 778 s
+for commit `35a63f2` (9 steps, with the mutant proofs) and in 801 s for
+commit `44aa0d5` (10 steps, with the pin-table check), the last two beside
+the tree and global routing stages of a flow run.
 
 The table gives the latest full set of signoff figures, from `vt-3`
 (`runs/signoff.csv`), with the scan shift, SLVT share, banned cells and
