@@ -109,6 +109,9 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
 ``grt-1``     global route,   -1.0      -1        +8.4      0        not run        hold on failing
               rebuild-2's                                                           branches first,
               tree                                                                  clocks mended
+``clean-1``   global route    -0.05     -0.05     -42.3     0        not run        1,079,504 um of
+                                                                                    wire, index macro 0
+                                                                                    read clock late
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -123,9 +126,10 @@ signoff), :doc:`place-4` (placement after removing the synthesis
 buffers) and :doc:`rebuild-1` (a rebuild in an empty build folder, which
 found the tree stage's mirroring changing from run to run) , :doc:`timer-1`
 (the flow's timer against signoff on vt-3's database), :doc:`eco-3` (the
-ECO that keeps untouched routes, on rebuild-2's routed database) and
+ECO that keeps untouched routes, on rebuild-2's routed database),
 :doc:`grt-1` (the global routing stage with hold repaired branch by branch
-and far clock drivers mended).
+and far clock drivers mended) and :doc:`clean-1` (the first ``make signoff``
+in an empty build folder, not finished).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.

@@ -55,11 +55,18 @@ Since `vt-3` the flow has changed in ways that a clean run must still show:
   +2.7 ps and -45.7 ps at FF before (`runs/grt-1.rst`).
 
 Open:
-- No clean `make signoff` has finished. The first one was started in an
-  empty build folder at commit `7717531`. Before its global routing stage
-  ran, its checkout moved to commit `35a63f2`, which changes only the global
-  routing and ECO scripts among the flow's inputs, so every stage it builds
-  has the inputs of `35a63f2`. It had not finished when this was written.
+- No clean `make signoff` has finished. The first one (`runs/clean-1.rst`)
+  was started in an empty build folder at commit `7717531`. Before its global
+  routing stage ran, its checkout moved to commit `35a63f2`, which changes
+  only the global routing and ECO scripts among the flow's inputs, so every
+  stage it builds has the inputs of `35a63f2`. It had not finished when this
+  was written, and it cannot pass as it stands: its global routing stage left
+  hold 42.3 ps short on the read address of index macro 0, because that
+  macro's read clock arrives about 110 ps later than in `rebuild-2`'s tree,
+  and the pins' setup slack cannot pay for the hold delay. The tree stage
+  feeds each macro clock buffer from the nearest register's leaf by distance
+  alone, and that feed has to be fixed before the run is resumed from the
+  tree stage.
 - The ECO has not yet given a database that passes. Its trial on
   `rebuild-2`'s routed database (`runs/eco-3.rst`), carried through the
   swap stage of commit `119e3dc`, GDS and a full signoff run, gave SIGNOFF
