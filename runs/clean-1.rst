@@ -1,5 +1,5 @@
-Clean run clean-1 (in progress)
-===============================
+Clean run clean-1 (stopped)
+===========================
 
 ``make signoff`` was started from a clean clone of commit ``7717531`` with
 its build folder linked to an empty folder. While the repair stage ran, the
@@ -56,10 +56,29 @@ The tree stage feeds each macro clock buffer from one level above the leaf
 buffer of the nearest register on the ungated core clock, chosen by distance
 alone. Why that feed is later in this tree (whose placement differs from
 rebuild-2's, since the tie cells are now split at the floorplan) has not been
-traced. The ECO cannot mend the bank 0 pins with its present rules, so the
-tree stage's macro clock feed has to be fixed, and the run resumed from the
-tree stage.
+traced. The ECO cannot mend the bank 0 pins with its present rules, so the run was
+stopped by hand 11 minutes into detailed routing.
 
-Not run yet: detailed routing had not finished, and the ECO, the swap stage,
-the final stage, GDS, views, signoff and the project's own checks had not
-started when this record was written.
+Tracing the read clock of each index macro up the tree stage's database
+shows where the time goes. The macro's buffer is fed through two ``BUFx4``
+delay cells, and the stage places both delay cells beside the macro, so the
+first of them hangs on a long wire from its feed:
+
+.. code-block:: text
+
+   bank 0 rclk: feed clkbuf_2_3_0_clk_core_regs at 337 ps, delay_0 out 567 ps, delay_1 out 598 ps
+   bank 1 rclk: feed clkbuf_2_3_0_clk_core_regs at 337 ps, delay_0 out 479 ps, delay_1 out 509 ps
+   bank 2 rclk: feed clkbuf_2_2_0_clk_core_regs at 337 ps, delay_0 out 391 ps, delay_1 out 418 ps
+   (rebuild-2: every feed at 320 to 330 ps, delay_0 out 414 to 420 ps)
+
+(late arrivals at SS, placement parasitics). A trial of the tree stage that
+spread the delay cells along the line from the feed to the macro brought
+bank 0's read clock to 331.4 / 578.8 ps and bank 1's to 315.8 / 555.0 ps,
+against 258.3 / 472.6 ps and 257.4 / 470.4 ps for banks 2 and 3: better, but
+still 70 ps apart, and it left setup on the read addresses of banks 2 and 3
+38 to 59 ps short with placement parasitics. It was not kept. The feed of each
+macro clock has to be chosen by its arrival rather than by distance, or the
+delay cells sized per macro, and the tree stage run again.
+
+Not run: the ECO, the swap stage, the final stage, GDS, views, signoff and the
+project's own checks.

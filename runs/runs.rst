@@ -129,7 +129,7 @@ found the tree stage's mirroring changing from run to run) , :doc:`timer-1`
 ECO that keeps untouched routes, on rebuild-2's routed database),
 :doc:`grt-1` (the global routing stage with hold repaired branch by branch
 and far clock drivers mended) and :doc:`clean-1` (the first ``make signoff``
-in an empty build folder, not finished).
+in an empty build folder, stopped in detailed routing).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.

@@ -59,14 +59,14 @@ Open:
   was started in an empty build folder at commit `7717531`. Before its global
   routing stage ran, its checkout moved to commit `35a63f2`, which changes
   only the global routing and ECO scripts among the flow's inputs, so every
-  stage it builds has the inputs of `35a63f2`. It had not finished when this
-  was written, and it cannot pass as it stands: its global routing stage left
-  hold 42.3 ps short on the read address of index macro 0, because that
-  macro's read clock arrives about 110 ps later than in `rebuild-2`'s tree,
-  and the pins' setup slack cannot pay for the hold delay. The tree stage
-  feeds each macro clock buffer from the nearest register's leaf by distance
-  alone, and that feed has to be fixed before the run is resumed from the
-  tree stage.
+  stage it builds has the inputs of `35a63f2`. It was stopped during
+  detailed routing, because it could not pass: its global routing stage left
+  hold 42.3 ps short on the read address of index macro 0, whose read clock
+  arrives about 110 ps later than in `rebuild-2`'s tree, and the pins' setup
+  slack cannot pay for the hold delay. The tree stage places that clock's two
+  delay cells beside the macro, at the end of a long wire from a feed chosen
+  by distance alone, and the feed has to be chosen by its arrival (or the
+  delay sized per macro) before the flow is run again from the tree stage.
 - The ECO has not yet given a database that passes. Its trial on
   `rebuild-2`'s routed database (`runs/eco-3.rst`), carried through the
   swap stage of commit `119e3dc`, GDS and a full signoff run, gave SIGNOFF
