@@ -102,7 +102,9 @@ home folder, `.ci/run` passed in 651 s for commit `842db24` (7 steps, global
 placement under 3 minutes, beside a routing run and a signoff run), in 778 s
 for commit `35a63f2` (9 steps, with the mutant proofs) and in 801 s for
 commit `44aa0d5` (10 steps, with the pin-table check), the last two beside
-the tree and global routing stages of a flow run.
+the tree and global routing stages of a flow run, and in 686 s for commit
+`01edc0c` alone on the machine (10 steps, the flow to global placement with
+its checks 563 s).
 
 The table gives the latest full set of signoff figures, from `vt-3`
 (`runs/signoff.csv`), with the scan shift, SLVT share, banned cells and
