@@ -285,8 +285,14 @@ sink clusters of 20 within 50 um, and the clock wires estimated on M5. The
 SRAM clock pins are taken off the clock net first, because the tree builder
 would give them a tree of their own, and each is then given its own leaf
 buffer beside the pin, fed one level above the registers' leaf buffers. The
-index macros' read clock buffers are fed through two ``BUFx4`` delay cells
-(see the plan). The constraints are then read again with the tree built, so the port
+index macros' read clock buffers are fed through up to two ``BUFx4`` delay
+cells (see the plan), from the upper-level net whose driver is nearest the
+macro, with the cells spread along the line from that driver to the buffer.
+Once the tree is timed, a delay cell is taken out of a chain while its macro
+is clocked more than 40 ps (plus half the cell's delay) after the port
+budgets' reference register at SS; the report ``cts_macro_delay.txt`` lists
+each chain. The constraints are read again with the tree built (before the
+tree buffers are legalized, for that step), so the port
 budgets count from the registers' mean clock arrival, and setup at SS and hold
 at SS and FF are repaired, with 10 ps of hold margin and integer-drive buffers
 only.

@@ -478,8 +478,16 @@ arrival, so every picosecond of advance is taken from the request path. In
 run ``route-3`` the read clocks fed one level up arrived 100 to 125 ps before
 the mean at SS, and the request path missed by 26 ps after the tree, while
 the index read data had 204 to 268 ps to spare on its way to ``req_ready``.
-Each index read clock buffer is therefore fed through two ``BUFx4`` delay
-cells, which add about 45 ps at SS. Fed beside the registers' leaf buffers instead, the read clocks came
+Each index read clock buffer is therefore fed through up to two ``BUFx4``
+delay cells, which add about 45 ps at SS. The chain starts at the
+upper-level clock net whose driver is nearest the macro, with its cells
+spread along the line to the macro's buffer, and the tree stage takes a cell
+out while the macro is clocked more than 40 ps after the port budgets'
+reference register at SS (in the tree on which the request paths met timing at
+global routing, run ``grt-1``, the four read clocks came 10 to 44 ps after
+the registers' mean). Fed from the nearest register's
+tree alone, with both cells beside the macro, one read clock in run
+``clean-1`` arrived 180 ps after the mean at SS. Fed beside the registers' leaf buffers instead, the read clocks came
 64 ps after the mean at FF, and through five delay cells 88 ps after it at
 SS, and either way the short path from ``req_valid`` to the read enable
 missed hold. The write clocks keep the full advance, since their inputs come

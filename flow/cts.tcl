@@ -58,6 +58,12 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # request path could not spare. A few delay cells ahead of their buffers bring
 # them back near the mean. Fed at the leaf level instead, they arrived some
 # 60 ps after the mean at FF, and the short request paths missed hold.
+# Their feed is the net, of that same upper level, whose driver is nearest the
+# macro pin, and the delay cells are spread along the line from that driver to
+# the macro's buffer. Fed by the nearest register's tree alone, the feed's
+# driver could stand far off, the cells then sat at the end of a long wire,
+# and one index macro was clocked 180 ps after the registers' mean at SS
+# (run clean-1).
 proc driver_of {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -67,7 +73,26 @@ proc driver_of {net} {
   return ""
 }
 
+# collect the nets one level above the free registers' leaf buffers
+set upper_nets [dict create]
+foreach inst $free_registers {
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set upper [driver_of [[$leaf findITerm A] getNet]]
+  if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+    set upper_net [[$upper findITerm A] getNet]
+    dict set upper_nets [$upper_net getName] $upper_net
+  }
+}
+puts "cts: [dict size $upper_nets] clock nets one level above the leaf buffers"
+if {[dict size $upper_nets] == 0} {
+  error "cts: no clock net above the leaf buffers"
+}
+
 set macro_delay_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_DELAY_CELL)]
+set delay_chains [dict create]
 set delay_cells {}
 set macro_index 0
 foreach iterm $macro_clock_pins {
@@ -98,6 +123,19 @@ foreach iterm $macro_clock_pins {
   # delay the listed macro clock pins back towards the registers' mean
   set pin_name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set delay_stages [expr {[string match $::env(MACRO_CLOCK_DELAY_PINS) $pin_name] ? $::env(MACRO_CLOCK_DELAY_STAGES) : 0}]
+  if {$delay_stages > 0} {
+    set best_distance 1e12
+    foreach candidate [dict values $upper_nets] {
+      lassign [[driver_of $candidate] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set feed_net $candidate
+      }
+    }
+  }
+  lassign [[driver_of $feed_net] getLocation] feed_x feed_y
+  set feed_name [$feed_net getName]
   for {set stage 0} {$stage < $delay_stages} {incr stage} {
     set delay [odb::dbInst_create $block $macro_delay_master clkbuf_macro_${macro_index}_delay_$stage]
     set delayed [odb::dbNet_create $block clknet_macro_${macro_index}_delay_$stage]
@@ -119,14 +157,20 @@ foreach iterm $macro_clock_pins {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
+  set step 0
   foreach delay $delay_cells {
-    $delay setLocation $x $pin_y
+    incr step
+    set share [expr {double($step) / ([llength $delay_cells] + 1)}]
+    $delay setLocation [expr {round($feed_x + $share * ($x - $feed_x))}] [expr {round($feed_y + $share * ($pin_y - $feed_y))}]
     $delay setPlacementStatus PLACED
+  }
+  if {[llength $delay_cells]} {
+    dict set delay_chains $pin_name [list $buffer $delay_cells]
   }
   set delay_cells {}
   incr macro_index
   puts [format "cts: %s on %s, a %s fed from %s through %d delay cells" $pin_name \
-    [$buffer getName] [[$leaf_buffer getMaster] getName] [$feed_net getName] $delay_stages]
+    [$buffer getName] [[$leaf_buffer getMaster] getName] $feed_name $delay_stages]
 }
 
 # delay the clock of the pool write registers
@@ -158,6 +202,64 @@ foreach gate [$block getInsts] {
   puts "cts: [$gate getName] delayed by $::env(WRITE_CLOCK_DELAY_STAGES) $::env(WRITE_CLOCK_DELAY_CELL)"
 }
 
+# read the constraints again on the built tree
+# The port budgets now count from the registers' mean clock arrival. The
+# constraints are read before legalization because the trim below removes
+# cells, which the detailed placer must not have seen yet.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# trim each index read clock's delay chain to the registers' mean
+# With the tree built, each delayed macro clock pin is timed at SS against the
+# port budgets' reference register. A delay cell is taken out, from the macro
+# end, while the pin arrives later than MACRO_CLOCK_DELAY_TARGET after that
+# register by more than half the cell's own delay.
+set reference_pin [dict get [at_mean_arrival clk_core] -reference_pin]
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+sta::redirect_file_begin $build/reports/cts_macro_delay.txt
+dict for {pin_name chain} $delay_chains {
+  lassign $chain buffer cells
+  set macro_pin ""
+  foreach candidate [get_pins -hierarchical */[lindex [split $pin_name /] end]] {
+    if {[string map {\\ {}} [get_full_name $candidate]] eq $pin_name} {
+      set macro_pin $candidate
+    }
+  }
+  if {$macro_pin eq ""} {
+    error "cts: no timing pin for $pin_name"
+  }
+  while {1} {
+    set offset [expr {[late_arrival $macro_pin] - [late_arrival $reference_pin]}]
+    if {![llength $cells]} {
+      break
+    }
+    set last [lindex $cells end]
+    set last_name [$last getName]
+    set cell_delay [expr {[late_arrival [get_pins $last_name/Y]] - [late_arrival [get_pins $last_name/A]]}]
+    puts [format "%s: %d delay cells, %.1f ps after the reference register, the last cell gives %.1f ps" \
+      $pin_name [llength $cells] $offset $cell_delay]
+    if {$offset - $::env(MACRO_CLOCK_DELAY_TARGET) <= $cell_delay / 2} {
+      break
+    }
+    # edit through the timer, which keeps its graph in step (the database's
+    # own calls left the timer a dangling pin, and its slew check crashed)
+    set input_net [[[$last findITerm A] getNet] getName]
+    set output_net [[[$last findITerm Y] getNet] getName]
+    disconnect_pin $output_net [$buffer getName]/A
+    delete_instance $last_name
+    delete_net $output_net
+    connect_pin $input_net [$buffer getName]/A
+    set cells [lrange $cells 0 end-1]
+    estimate_parasitics -placement
+  }
+  puts [format "%s: kept %d delay cells, %.1f ps after the reference register" $pin_name [llength $cells] $offset]
+}
+sta::redirect_file_end
+
 # legalize the tree buffers
 detailed_placement
 
@@ -166,11 +268,6 @@ source flow/scan_reorder.tcl
 scan_reorder $block $::env(SCAN_CHAINS) $::env(SCAN_RECON_CHAINS) $::env(SCAN_SYNC_FIRST_STAGE)
 write_db $build/cts_tree.odb
 
-# read the constraints again on the built tree
-# The port budgets now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 sta::redirect_file_begin $build/reports/cts_before_repair.txt

@@ -129,12 +129,17 @@ REPAIR_ENV = SETUP_MARGIN=0
 DETAIL_PLACE_ENV =
 
 # clock tree
+# MACRO_CLOCK_DELAY_TARGET (ps at SS after the port budgets' reference
+# register) is where each index read clock's delay chain is trimmed to: in the
+# tree on which the request paths met timing at global routing (grt-1) the
+# four read clocks came 10 to 44 ps after the registers' mean.
 CTS_ENV = CLOCK_WIRE_LAYER=M5 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=50 \
   SETUP_MARGIN=0 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=20 \
   WRITE_CLOCK_GATES="*u_pool_bank.u_write_gate.u_cell" WRITE_CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L WRITE_CLOCK_DELAY_STAGES=3 \
   MACRO_CLOCK_DELAY_PINS="*u_index_store.u_sram.u_macro/rclk" MACRO_CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L MACRO_CLOCK_DELAY_STAGES=2 \
+  MACRO_CLOCK_DELAY_TARGET=40 \
   $(SCAN_SETTINGS)
 
 # global routing, with the platform's capacity reduction and more on M2 and M3
