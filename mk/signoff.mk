@@ -16,3 +16,20 @@ signoff: gds views
 	$(MAKE) --no-print-directory four-state || failed=1; \
 	$(MAKE) --no-print-directory check-views || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every check passed"; else echo "signoff: some checks FAILED"; exit 1; fi
+
+# figures of a sign-off run for its record and the integration notes
+RUN ?= $(notdir $(CURDIR))
+
+.PHONY: run-figures
+run-figures:
+	@$(PYTHON) scripts/run_figures.py $(SIGNOFF_OUT)/report.json --run $(RUN)
+
+# the figures stop on a report that lacks a check's items
+.PHONY: run-figures-selftest
+run-figures-selftest:
+	@echo "run_figures selftest: a report without slack items"
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@! $(PYTHON) scripts/run_figures.py tests/cases/run_figures_no_slack.json --run selftest \
+	  > $(dir $(SIGNOFF_OUT))run_figures_selftest.out 2>&1
+	@grep -q "^run_figures: no setup/ in the slack check$$" $(dir $(SIGNOFF_OUT))run_figures_selftest.out
+	@echo "run_figures selftest: PASS"

@@ -63,6 +63,7 @@ step model make model-test
 step cells make check-cells-selftest
 step slvt make slvt-share-selftest
 step views make check-views-selftest
+step run-figures make run-figures-selftest
 # CI places without timing drive, which its checks do not need.
 step flow make ci-flow PLACE_TIMING_DRIVEN=0
 step floorplan-check make check-floorplan-selftest CHECK_PLACED=build/flow/global_place.odb
