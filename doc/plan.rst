@@ -592,15 +592,12 @@ palette macro, 15.5 mW in all, and the cell power from the workload run. A pool
 column carries 3 mW in 168 um, the densest load in the block, so the straps over
 the columns set the grid's pitch.
 
-The drop is analysed with the supply fed as the chip will feed it. The chip
-places flip-chip bumps over the block on a 50 um grid for each rail, VDD at
-(25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um from the die's lower left
-corner. A bump lands on the block's M9 straps of its rail within 11 um of its
-centre. The feed points in ``signoff/ibcref.toml`` follow from this rule, three
-points 6 um apart along each such strap, and the M9 straps of the grid (1.6 um
-wide at a pitch of 10.8 um for each rail, the two rails alternating every
-5.4 um). ``scripts/power_sources.py`` writes those points from the grid script.
-A chip with another bump pattern must repeat the analysis.
+The drop is analysed with the supply fed as the chip will feed it, from
+flip-chip bumps on a 50 um grid for each rail that land on the block's M9
+straps. The bump map, the landing rule and the feed points that follow from
+them are given once, in :doc:`integration` (Power delivery).
+``scripts/power_sources.py`` writes the points from the grid script, and a
+chip with another bump pattern must repeat the analysis.
 
 With straps every 21.6 um for each rail, the VDD bumps of the east column and
 the VSS bumps next to the index macros landed on no strap, and the drop reached
