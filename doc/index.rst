@@ -14,6 +14,7 @@ number of cycles after the request. It is one flat block on ASAP7 at 1.0 GHz.
    plan
    integration
    pin_order
+   readback
    verification
    models
    flow

@@ -351,11 +351,16 @@ line. The timing model would otherwise count the port driver into every arc,
 the clock port's included, and the block's hold would then look better at the
 chip than in flat timing. Time the block's inputs with the chip's own drivers.
 
-The arcs carry the block's on-chip variation derates (5% on cells and nets)
-and the 10% on the SRAM macros. Exclude the block's instance from the chip's
-own derates, so that they are not counted twice. The macros have only a
-typical view, which is used at every corner, so the macro paths in every model
-are estimates.
+The arcs carry no on-chip variation derate. ``write_timing_model`` leaves out
+the 5% on cells and nets and the 10% on the SRAM macros that the block's
+constraints set, and in flat timing the budgets' reference register is
+derated as well. Read back against flat timing, the models of run vt-3 were
+optimistic in every port group, by up to 66 ps of setup and hold at the
+request inputs, whose paths end on the index macros (:doc:`readback`). Apply
+the chip's own derates to the block's instance, and time the paths from the
+request ports flat with ``ibcref.v``, ``ibcref.spef`` and
+``ibcref_func.sdc``. The macros have only a typical view, which is used at
+every corner, so the macro paths in every model are estimates.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -371,6 +376,9 @@ Command                                Result
                                        than at SS
 ``make slvt-share NETLIST=path``       SLVT share of a netlist or DEF against the
                                        specification's limit of 28%
+``make views-readback``                The views read back as the chip reads them,
+                                       with the port timing of the models against
+                                       flat timing (:doc:`readback`)
 ====================================== ==============================================
 
 Each step stops with an error, and removes its output, when its database, a
