@@ -24,8 +24,12 @@ Stage                               Threads Run twice from the same input
 ``floorplan`` to ``detail_place``   8       Same database (``runs/rebuild-1.rst``)
 ``cts``                             8       Same database once
                                             ``optimize_mirroring`` was taken out
-                                            (``runs/rebuild-1.rst``)
-``global_route``                    8       Same database (``runs/rebuild-1.rst``)
+                                            (``runs/rebuild-1.rst``). Not run
+                                            twice since the delay-chain trim
+                                            (commit ``3bfba89``)
+``global_route``                    8       Same database (``runs/rebuild-1.rst``).
+                                            Not run twice since the clock mend
+                                            and the branch hold repair
 ``detail_route``                    14      Not run twice
 ``eco``                             14      Not run twice
 extraction                          8       Not run twice

@@ -112,6 +112,10 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
 ``clean-1``   global route    -0.05     -0.05     -42.3     0        not run        1,079,504 um of
                                                                                     wire, index macro 0
                                                                                     read clock late
+``clean-2``   cts             +0.4      0         -120.3    not run  not run        read clock delay
+                                                                                    chains trimmed
+``clean-2``   global route    +1.5      0         +6.0      0        not run        1,076,972 um of
+                                                                                    wire
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -128,8 +132,10 @@ found the tree stage's mirroring changing from run to run) , :doc:`timer-1`
 (the flow's timer against signoff on vt-3's database), :doc:`eco-3` (the
 ECO that keeps untouched routes, on rebuild-2's routed database),
 :doc:`grt-1` (the global routing stage with hold repaired branch by branch
-and far clock drivers mended) and :doc:`clean-1` (the first ``make signoff``
-in an empty build folder, stopped in detailed routing).
+and far clock drivers mended) , :doc:`clean-1` (the first ``make signoff``
+in an empty build folder, stopped in detailed routing) and :doc:`clean-2`
+(``make signoff`` at commit ``3bfba89`` in clean-1's folder, from the tree
+stage on).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.

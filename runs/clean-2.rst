@@ -1,0 +1,67 @@
+Clean run clean-2
+=================
+
+``make signoff`` at commit ``3bfba89``, in the build folder of run
+``clean-1``. That folder was empty when ``clean-1`` started at commit
+``7717531``. Synthesis, the floorplan, the grid, the taps, scan, global
+placement, repair and detailed placement were built there and have the same
+inputs (the same hashes) at ``3bfba89``, so ``make`` kept them. Every stage
+from the clock tree on was built at ``3bfba89``. Those stages have been run
+twice from the same input with the same result (``doc/flow.rst``), so a run
+from an empty folder at ``3bfba89`` builds the same databases up to there.
+
+Tree stage
+----------
+
+Commit ``3bfba89`` feeds each index macro's read clock from the clock net,
+one level above the leaf buffers, whose driver is nearest the macro, spreads
+its delay cells along the line from that driver to the macro's buffer, and
+takes delay cells out while the read clock comes more than 40 ps (plus half a
+cell's delay) after the port budgets' reference register at SS. From
+``reports/cts_macro_delay.txt``:
+
+.. code-block:: text
+
+   g_store_bank[0] rclk: kept 0 delay cells, 36.6 ps after the reference register
+   g_store_bank[1] rclk: kept 0 delay cells, 34.0 ps after the reference register
+   g_store_bank[2] rclk: kept 1 delay cells, 55.0 ps after the reference register
+   g_store_bank[3] rclk: kept 1 delay cells, 36.9 ps after the reference register
+
+In ``clean-1`` the same read clocks came 1 to 181 ps after the registers'
+mean. The stage ended at +0.44 ps of setup (``req_x[5]`` to index macro 0's
+read address) and -120.3 ps of hold on 86 endpoints, which the global
+routing stage repairs.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   clock_mend: 19 clock nets over the slew target, 11 drivers moved to their loads
+   clock_mend: 3 far clock pins moved to a nearer leaf, 5 given a buffer
+   global_route: 1304 hold buffers on the branches of 906 endpoints, 3 endpoints left
+   global_route: 4 hold buffers on the branches of 10 endpoints, 7 endpoints left
+   worst slack max 1.46    (req_x[6] to index macro 0's read address)
+   worst slack min 6.04
+   setup violations 0, hold violations 0, slew violations 1, overflow 0
+
+Before its repairs the stage had -50.0 ps of setup and -98.0 ps of hold.
+``clean-1``'s stage ended at -0.05 ps and -42.3 ps, and ``grt-1`` (on
+``rebuild-2``'s tree) at -1.0 ps and +8.4 ps.
+
+Stages
+------
+
+=============== ========== ====================================
+Stage           Started    Time
+=============== ========== ====================================
+synth           14:54:56   4 min (``clean-1``)
+floorplan to    14:59:09   1.5 min (``clean-1``)
+scan
+global_place    15:00:38   25.5 min (``clean-1``)
+repair          15:26:12   3 min (``clean-1``)
+detail_place    15:29:17   1.5 min (``clean-1``)
+cts             17:18:54   11 min
+global_route    17:29:55   26 min
+detail_route    17:55:46   on 14 threads
+=============== ========== ====================================
