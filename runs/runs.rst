@@ -132,7 +132,7 @@ found the tree stage's mirroring changing from run to run) , :doc:`timer-1`
 (the flow's timer against signoff on vt-3's database), :doc:`eco-3` (the
 ECO that keeps untouched routes, on rebuild-2's routed database),
 :doc:`grt-1` (the global routing stage with hold repaired branch by branch
-and far clock drivers mended) , :doc:`clean-1` (the first ``make signoff``
+and far clock drivers mended), :doc:`clean-1` (the first ``make signoff``
 in an empty build folder, stopped in detailed routing) and :doc:`clean-2`
 (``make signoff`` at commit ``3bfba89`` in clean-1's folder, from the tree
 stage on).
