@@ -49,6 +49,27 @@ Before its repairs the stage had -50.0 ps of setup and -98.0 ps of hold.
 ``clean-1``'s stage ended at -0.05 ps and -42.3 ps, and ``grt-1`` (on
 ``rebuild-2``'s tree) at -1.0 ps and +8.4 ps.
 
+Detailed routing and ECO
+------------------------
+
+The first detailed route ran its four iterations in 1 h 33 min on 14 threads
+(30,016, 3,834, 2,893 and 104 markers), with a peak of 37.0 GB, and left the
+last 104 markers to the ECO's route. On its extracted parasitics:
+
+.. code-block:: text
+
+   corner ss worst slack max 36.21 tns max 0.00
+   corner ss worst slack min -3.80 tns min -3.80
+   corner ff worst slack max 216.04 tns max 0.00
+   corner ff worst slack min -12.75 tns min -43.37
+
+The ECO found 13 slew violations (16 buffers) and 299 hold endpoints (160
+hold buffers), and no setup violation. Before its route, on its own view,
+it left +3.23 ps of setup at SS and +10.02 ps of hold at FF with no
+violation. It touched 870 nets and routed them again, with 2,200 kept nets
+that meet an M2 pin away from its access point. Port clock spread at SS was
+still 64.5 ps (``block_data[88]``), which the swap stage brings in.
+
 Stages
 ------
 
