@@ -70,6 +70,39 @@ violation. It touched 870 nets and routed them again, with 2,200 kept nets
 that meet an M2 pin away from its access point. Port clock spread at SS was
 still 64.5 ps (``block_data[88]``), which the swap stage brings in.
 
+The ECO's route took seven iterations (10,448, 1,743, 1,407, 60, 7, 7 and 0
+markers), and the whole stage 1 h 27 min on 14 threads. On its extracted
+parasitics:
+
+.. code-block:: text
+
+   corner ss worst slack max 3.29 tns max 0.00
+   corner ss worst slack min 13.33 tns min 0.00
+   corner ff worst slack max 205.97 tns max 0.00
+   corner ff worst slack min 3.31 tns min 0.00
+
+Hold at FF moved from +10.02 ps before the route to +3.31 ps after it, and
+setup at SS from +3.23 ps to +3.29 ps. The route itself took 1 h 10 min,
+with a peak of 41.3 GB (``eco-3``'s database after its route had -9.4 ps of
+hold at FF).
+
+Flavour swaps
+-------------
+
+.. code-block:: text
+
+   eco_vt: clk_core pass 1, 1318 port registers, mean 403.7 ps, largest distance 64.0 ps, 341 over 45.0 ps
+   eco_vt: clk_core pass 3, 1318 port registers, mean 403.9 ps, largest distance 49.5 ps, 1 over 45.0 ps
+   eco_vt: 46 clock buffers given another flavour for port skew
+   eco_vt: pass 1, 31 hold paths under 9 ps, 22 cells made slower
+   eco_vt: pass 1, 5 setup paths under 5 ps, 5 cells made faster
+
+After the swaps the stage's own view gave +5.52 ps of setup at SS, +7.68 ps
+of hold at FF, and port clock spreads of 49.5 ps at SS and 42.2 ps at FF on
+``clk_core``. The skew pass stopped after its three passes with one port
+register (``block_data[88]``) still over its 45 ps aim, 0.5 ps inside the
+specification's 50 ps.
+
 Stages
 ------
 
