@@ -95,8 +95,9 @@ Command                                         Result
                                                 database
 =============================================== ===============================================
 
-The final databases of run vt-3 and of the trial of eco-3 pass this check.
-All 1,276 signal pins lie on their edge and layer in the file's order.
+The final databases of runs vt-3 and clean-2 and of the trial of eco-3 pass
+this check. All 1,276 signal pins lie on their edge and layer in the file's
+order.
 
 Boundary timing
 ---------------
@@ -126,18 +127,28 @@ every register of the clock, which is the block's clock insertion delay:
 ============= ======== ======== ========
 Clock         SS       TT       FF
 ============= ======== ======== ========
-``clk_core``  384 ps   283 ps   227 ps
-``clk_recon`` 202 ps   147 ps   116 ps
+``clk_core``  404 ps   299 ps   240 ps
+``clk_recon`` 204 ps   148 ps   117 ps
 ============= ======== ======== ========
 
-These are the figures of the signoff of run vt-3. Every port register's clock
-lies within 50 ps of the mean at each corner. Balance the neighbours' clocks
+These are the figures of the signoff of run clean-2 (commit ``3bfba89``), the
+sign-off of release 1.0. Every port register's clock lies within 50 ps of the
+mean at each corner (49.55 ps at SS on ``clk_core``). Balance the neighbours' clocks
 to arrive this much after the block's clock ports, or take the difference from
 the budgets.
 
 Each input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and each output as
 loaded with 4 fF. If a neighbour drives more weakly or loads more heavily,
 buffer the net outside the block. Every output comes straight from a register.
+
+Power
+-----
+
+On the signoff workload (22.5 us of traffic at TT, both clocks at their
+functional periods) the block drew 92.85 mW in run clean-2: 63.15 mW in the
+SRAM macros at their stated powers (an estimate), 7.16 mW in the clock tree,
+10.87 mW in the registers and 11.68 mW in the logic. Leakage is 1.75 mW of
+the total.
 
 Fetch latency
 -------------
@@ -243,13 +254,13 @@ SS, 0.70 V at TT and 0.77 V at FF), without the static drop. Inside the block
 you set the supply at the landing points.
 
 ======================================== ============== ===============
-Figure at TT                             vt-3           Trial of eco-3
+Figure at TT                             clean-2        vt-3
 ======================================== ============== ===============
-Power of the workload                    92.9 mW        92.8 mW
-Of which in the SRAM macros              63.1 mW        63.1 mW
-Current at 0.70 V                        132.7 mA       132.6 mA
+Power of the workload                    92.85 mW       92.9 mW
+Of which in the SRAM macros              63.15 mW       63.1 mW
+Current at 0.70 V                        132.6 mA       132.7 mA
 Static drop on ``VDD``                   2.36%, 16.5 mV 2.36%, 16.5 mV
-Static drop on ``VSS``                   2.13%, 14.9 mV 2.13%, 14.9 mV
+Static drop on ``VSS``                   2.14%, 15.0 mV 2.13%, 14.9 mV
 ======================================== ============== ===============
 
 These figures come from the signoff of each run. The worst ``VDD`` drop lies
@@ -354,9 +365,9 @@ chip than in flat timing. Time the block's inputs with the chip's own drivers.
 The arcs carry no on-chip variation derate. ``write_timing_model`` leaves out
 the 5% on cells and nets and the 10% on the SRAM macros that the block's
 constraints set, and in flat timing the budgets' reference register is
-derated as well. Read back against flat timing, the models of run vt-3 were
-optimistic in every port group, by up to 66 ps of setup and hold at the
-request inputs, whose paths end on the index macros (:doc:`readback`). Apply
+derated as well. Read back against flat timing, the models of run clean-2
+were optimistic in most port groups, by up to 69 ps of setup and 57 ps of
+hold at the request inputs, whose paths end on the index macros (:doc:`readback`). Apply
 the chip's own derates to the block's instance, and time the paths from the
 request ports flat with ``ibcref.v``, ``ibcref.spef`` and
 ``ibcref_func.sdc``. The macros have only a typical view, which is used at

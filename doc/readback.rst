@@ -107,6 +107,39 @@ driver with a load, or a driver whose loads are only partly annotated, stops
 the step. The session also reports the mean clock arrival of each clock, which
 you can hold against the insertion delays that the model read-back used.
 
+Results of run clean-2
+----------------------
+
+The table gives the worst slack in ps from the views of run clean-2 (release
+1.0), read with ``make -j2 views-readback``, with the insertion delays of the
+integration notes taken from the same run. The mean clock arrivals of the flat
+sessions lie within 0.5 ps of them. The netlist has 79,372 nets, and the
+same 54 drivers without a load have no parasitics.
+
+================== ====== =========== ========== ========== ========== ========= ==========
+Group              Corner Setup model Setup flat Difference Hold model Hold flat Difference
+================== ====== =========== ========== ========== ========== ========= ==========
+``rc_in``          SS     352.1       323.4      +28.7      49.8       15.3      +34.5
+``rc_tready``      SS     616.1       616.9      -0.8       138.4      125.2     +13.2
+``req_in``         SS     72.3        3.6        +68.7      117.6      60.9      +56.7
+``req_ready+res_`` SS     182.8       179.6      +3.2       90.4       75.9      +14.5
+``ref_+pal_``      SS     196.2       188.9      +7.3       86.7       65.2      +21.5
+``rc_in``          TT     485.9       464.2      +21.7      37.3       14.9      +22.4
+``rc_tready``      TT     664.4       666.4      -2.0       98.1       86.5      +11.6
+``req_in``         TT     198.7       140.8      +57.9      74.6       34.6      +40.0
+``req_ready+res_`` TT     257.8       259.5      -1.7       61.5       45.8      +15.7
+``ref_+pal_``      TT     300.7       299.8      +0.9       59.1       40.0      +19.1
+``rc_in``          FF     563.5       545.8      +17.7      26.1       10.3      +15.8
+``rc_tready``      FF     691.0       693.5      -2.5       73.2       63.0      +10.2
+``req_in``         FF     254.9       205.3      +49.6      44.3       10.0      +34.3
+``req_ready+res_`` FF     300.7       305.3      -4.6       43.5       28.7      +14.8
+``ref_+pal_``      FF     363.3       366.1      -2.8       40.6       25.1      +15.5
+================== ====== =========== ========== ========== ========== ========= ==========
+
+Every group meets its budget in both read-backs. The models are optimistic at
+the request inputs by up to 69 ps of setup and 57 ps of hold, and by up to
+35 ps elsewhere, for the reason given below.
+
 Results of run vt-3
 -------------------
 

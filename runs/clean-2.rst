@@ -1,7 +1,8 @@
 Clean run clean-2
 =================
 
-``make signoff`` at commit ``3bfba89``, in the build folder of run
+SIGNOFF PASS, with the project's own checks passing. ``make signoff`` at
+commit ``3bfba89``, in the build folder of run
 ``clean-1``. That folder was empty when ``clean-1`` started at commit
 ``7717531``. Synthesis, the floorplan, the grid, the taps, scan, global
 placement, repair and detailed placement were built there and have the same
@@ -103,6 +104,67 @@ of hold at FF, and port clock spreads of 49.5 ps at SS and 42.2 ps at FF on
 register (``block_data[88]``) still over its 45 ps aim, 0.5 ps inside the
 specification's 50 ps.
 
+Sign-off
+--------
+
+The signoff run of ``make signoff`` (``signoff run signoff/ibcref.toml``,
+both modes, SS, TT and FF) ended:
+
+.. code-block:: text
+
+   22:19:36 PASS  goals        5 of 5 items passed, 0 s
+   22:19:36 PASS  record       18 of 18 items passed, 0 s
+   22:19:37 SIGNOFF PASS ibcref: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``record`` check held the run's figures against ``runs/signoff.csv`` as
+committed (run ``vt-3``'s). ``make signoff`` does not pass ``--record``.
+
+============================ ===============================================================
+Item                         Figure
+============================ ===============================================================
+Setup, func, SS              +4.62 ps, ``req_valid`` to bank 0's ``schedule_remaining[1][0]``
+Setup, func, TT / FF         +141.2 ps / +205.4 ps, ``req_x[7]`` to an index read address
+Hold, func, SS               +13.33 ps, ``event_lines[665]`` to a pool write data register
+Hold, func, TT               +9.87 ps, ``scan_in[4]`` to a scan input of lane 0
+Hold, func, FF               +7.68 ps, ``u_crop.chroma_store[373]`` to ``ref_data[877]``'s scan input
+Shift mode                   setup +205.1 ps at SS, hold as in the functional mode
+Port skew, ``clk_core``      49.55 ps at SS (``block_data[88]``), 42.0 ps at TT, 42.2 ps at FF
+Port skew, ``clk_recon``     13.4 ps at SS, 9.4 ps at TT, 6.9 ps at FF
+Clock pin slew at TT         57.4 ps (``u_compressor.shifted_4[197]``)
+Static IR drop at TT         2.36% on VDD (16.5 mV), 2.14% on VSS (15.0 mV)
+Die area                     44,665 um2 (179.226 x 249.210 um)
+Placed cells                 77,851 (fillers, decaps and taps aside), 57.5% utilization
+Wire                         911,226 um, 0 router markers, signoff DRC and LVS pass
+Power of the workload        92.85 mW at TT (SRAM macros 63.15 mW, estimate)
+Clock insertion delay        ``clk_core`` 404 / 299 / 240 ps, ``clk_recon`` 204 / 148 / 117 ps
+                             at SS / TT / FF
+============================ ===============================================================
+
+Port skew at SS is 0.45 ps inside the specification's 50 ps. It is the
+figure with the least room, and the swap stage's three passes ended with one
+register over their 45 ps aim.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the build, and ended
+``signoff: every check passed`` (exit 0) at 22:25:46:
+
+.. code-block:: text
+
+   check_cells: PASS
+   check_floorplan: PASS
+   slvt_share: PASS SLVT on 186 of 77851 cells (0.2%), limit 28.0%
+   scan_shift: PASS 16 chains, 14334 scan flops, 2656 shift cycles (build/flow/final.v, compile 215 s, total 226 s)
+   four_state: PASS on the netlist build/flow/synth.v in 33 s
+   check_views: PASS 1276 signal pins agree in all five views
+   check_views: PASS 1047 arcs (2094 delay tables) ordered ff < tt < ss
+
+``make check-pin-tables`` passed on the final database (1,276 pins on their
+edge, layer and place), and ``make views-readback`` passed on the run's
+views. ``make test`` (``.ci/run`` in a clean clone with an empty home folder)
+passed in 751 s at commit ``4583441``, beside the swap stage.
+
 Stages
 ------
 
@@ -117,5 +179,11 @@ repair          15:26:12   3 min (``clean-1``)
 detail_place    15:29:17   1.5 min (``clean-1``)
 cts             17:18:54   11 min
 global_route    17:29:55   26 min
-detail_route    17:55:46   on 14 threads
+detail_route    17:55:46   1 h 42 min on 14 threads
+eco             19:38:11   1 h 27 min on 14 threads
+eco_vt          21:05:20   32 min
+final, GDS,     21:37:47   13 min
+views
+signoff         21:50:42   29 min
+own checks      22:19:37   6 min, ended 22:25:46
 =============== ========== ====================================

@@ -116,6 +116,10 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
                                                                                     chains trimmed
 ``clean-2``   global route    +1.5      0         +6.0      0        not run        1,076,972 um of
                                                                                     wire
+``clean-2``   ECO, extracted  +3.3      0         +3.3      0        0 router       870 nets touched
+                                                                     markers
+``clean-2``   final           +4.6      0         +7.7      0        signoff DRC    SIGNOFF PASS, 77,851
+                                                                     and LVS pass   cells, 44,665 um2 die
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -135,7 +139,7 @@ ECO that keeps untouched routes, on rebuild-2's routed database),
 and far clock drivers mended), :doc:`clean-1` (the first ``make signoff``
 in an empty build folder, stopped in detailed routing) and :doc:`clean-2`
 (``make signoff`` at commit ``3bfba89`` in clean-1's folder, from the tree
-stage on).
+stage on, which gave SIGNOFF PASS).
 
 ``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
 ``signoff run signoff/ibcref.toml --record`` on its final database.
