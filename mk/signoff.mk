@@ -3,11 +3,12 @@
 SIGNOFF_OUT := build/signoff/ibcref
 
 # Every check runs even when one before it fails, and the target fails at the
-# end if any did, so one run gives the whole list of misses.
+# end if any did, so one run gives the whole list of misses. The run writes its
+# figures to runs/signoff.csv, which is committed with the run's record.
 .PHONY: signoff
 signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); failed=0; \
-	signoff run signoff/ibcref.toml --out $(SIGNOFF_OUT) -j $(THREADS) | tee $(SIGNOFF_OUT).log || failed=1; \
+	signoff run signoff/ibcref.toml --record --out $(SIGNOFF_OUT) -j $(THREADS) | tee $(SIGNOFF_OUT).log || failed=1; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed=1; \
 	$(MAKE) --no-print-directory check-cells || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_BUILD)/final.odb || failed=1; \
