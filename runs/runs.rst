@@ -141,5 +141,5 @@ in an empty build folder, stopped in detailed routing) and :doc:`clean-2`
 (``make signoff`` at commit ``3bfba89`` in clean-1's folder, from the tree
 stage on, which gave SIGNOFF PASS).
 
-``signoff.csv`` holds the signoff figures of ``vt-3``, written by the full
-``signoff run signoff/ibcref.toml --record`` on its final database.
+``signoff.csv`` holds the signoff figures of ``clean-2``, written by the full
+``signoff run signoff/ibcref.toml --record`` on its build (SIGNOFF PASS).

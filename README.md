@@ -53,9 +53,7 @@ Open:
   the block's ports in functional mode (`doc/verification.rst`).
 - Detailed routing, the ECO, extraction, the swap stage and the final stage
   have not been run twice, so whether they repeat byte for byte is unknown.
-- `runs/signoff.csv` still holds run vt-3's figures, because `make signoff`
-  runs signoff without `--record`. Clean-2's record check passed against it
-  (every figure within 2%).
+
 
 ## Release 1.0
 
@@ -133,8 +131,16 @@ keep-outs, pins, chains and routing layers) do not depend on how well the
 cells are placed, and the timing-driven placer alone takes about 21 minutes.
 The setting is hashed with the placement stage's inputs, so `make place` and
 `make signoff` never reuse such a database. In a clean clone with an empty home folder, `.ci/run` passed in 751 s for
-commit `4583441` (11 steps, beside the swap stage of run clean-2) and in
-686 s for commit `01edc0c` alone on the machine.
+commit `4583441` (11 steps, beside the swap stage of run clean-2), in 858 s
+for commit `f284a33` (beside a signoff run) and in 686 s for commit
+`01edc0c` alone on the machine.
+
+`runs/signoff.csv` holds clean-2's figures, written by `signoff run
+signoff/ibcref.toml --record` on that run's build after its `make signoff`
+(SIGNOFF PASS, 28 passed, the record check not applicable while it writes).
+Clean-2's own signoff run held its figures against the file's earlier
+content, run vt-3's, and passed. `make signoff` now passes `--record`
+itself.
 
 The documents are in `doc/` (reStructuredText): the interface specification
 that verification works from, the plan with its floorplan, clocking and
