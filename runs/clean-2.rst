@@ -117,7 +117,11 @@ both modes, SS, TT and FF) ended:
    22:19:37 SIGNOFF PASS ibcref: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The ``record`` check held the run's figures against ``runs/signoff.csv`` as
-committed (run ``vt-3``'s). ``make signoff`` does not pass ``--record``.
+committed (run ``vt-3``'s), because ``make signoff`` at ``3bfba89`` did not
+pass ``--record``. A second ``signoff run signoff/ibcref.toml --record`` on
+the same build then wrote ``runs/signoff.csv`` and ended ``SIGNOFF PASS
+ibcref: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``. Commit ``f284a33`` makes ``make signoff`` pass ``--record``.
 
 ============================ ===============================================================
 Item                         Figure

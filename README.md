@@ -54,7 +54,6 @@ Open:
 - Detailed routing, the ECO, extraction, the swap stage and the final stage
   have not been run twice, so whether they repeat byte for byte is unknown.
 
-
 ## Release 1.0
 
 Release 1.0 is the commit of `main` tagged `v1.0`. Every input of its flow
