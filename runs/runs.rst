@@ -120,6 +120,9 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
                                                                      markers
 ``clean-2``   final           +4.6      0         +7.7      0        signoff DRC    SIGNOFF PASS, 77,851
                                                                      and LVS pass   cells, 44,665 um2 die
+``clean-3``   final           +4.6      0         +7.7      0        signoff DRC    SIGNOFF PASS from an
+                                                                     and LVS pass   empty folder, every
+                                                                                    database as clean-2's
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -139,7 +142,10 @@ ECO that keeps untouched routes, on rebuild-2's routed database),
 and far clock drivers mended), :doc:`clean-1` (the first ``make signoff``
 in an empty build folder, stopped in detailed routing) and :doc:`clean-2`
 (``make signoff`` at commit ``3bfba89`` in clean-1's folder, from the tree
-stage on, which gave SIGNOFF PASS).
+stage on, which gave SIGNOFF PASS) and :doc:`clean-3` (``make signoff`` at
+commit ``6e113f3`` in an empty build folder, which gave SIGNOFF PASS and the
+same databases as clean-2).
 
-``signoff.csv`` holds the signoff figures of ``clean-2``, written by the full
-``signoff run signoff/ibcref.toml --record`` on its build (SIGNOFF PASS).
+``signoff.csv`` holds the signoff figures of ``clean-3``, written by the
+``signoff run signoff/ibcref.toml --record`` of its ``make signoff`` (SIGNOFF
+PASS).
