@@ -20,22 +20,26 @@ twice from the same input and gave the same database byte for byte.
 =================================== ======= ====================================
 Stage                               Threads Run twice from the same input
 =================================== ======= ====================================
-``synth``                           1       Same netlist (``runs/rebuild-1.rst``)
-``floorplan`` to ``detail_place``   8       Same database (``runs/rebuild-1.rst``)
-``cts``                             8       Same database once
-                                            ``optimize_mirroring`` was taken out
-                                            (``runs/rebuild-1.rst``). Not run
-                                            twice since the delay-chain trim
-                                            (commit ``3bfba89``)
-``global_route``                    8       Same database (``runs/rebuild-1.rst``).
-                                            Not run twice since the clock mend
-                                            and the branch hold repair
-``detail_route``                    14      Not run twice
-``eco``                             14      Not run twice
-extraction                          8       Not run twice
-``eco_vt``                          8       Not run twice
-``final``                           8       Not run twice
+``synth``                           1       Same netlist (``runs/rebuild-1.rst``,
+                                            ``runs/clean-3.rst``)
+``floorplan`` to ``detail_place``   8       Same database (``runs/rebuild-1.rst``,
+                                            ``runs/clean-3.rst``)
+``cts``                             8       Same database (``runs/clean-3.rst``)
+``global_route``                    8       Same database (``runs/clean-3.rst``)
+``detail_route``                    14      Same database (``runs/clean-3.rst``)
+``eco``                             14      Same database (``runs/clean-3.rst``)
+extraction                          8       Same SPEF apart from its date line
+                                            (``runs/clean-3.rst``)
+``eco_vt``                          8       Same database (``runs/clean-3.rst``)
+``final``                           8       Same database, netlist and DEF
+                                            (``runs/clean-3.rst``)
 =================================== ======= ====================================
+
+Runs ``clean-2`` and ``clean-3`` built every stage from the clock tree on from
+the same inputs, and ``clean-1`` and ``clean-3`` every stage before it. Each
+SPEF carries the date of its extraction, and the ECO and swap stages hash the
+SPEF that they read, so an extraction that runs again makes those two stages
+run again even when the parasitics are the same.
 
 The tree stage legalizes its repairs without ``optimize_mirroring``, because
 that command mirrored a different handful of cells in each run, and global
