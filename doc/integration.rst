@@ -95,8 +95,8 @@ Command                                         Result
                                                 database
 =============================================== ===============================================
 
-The final databases of runs vt-3 and clean-2 and of the trial of eco-3 pass
-this check. All 1,276 signal pins lie on their edge and layer in the file's
+The final databases of runs vt-3, clean-2 and clean-3 and of the trial of
+eco-3 pass this check. All 1,276 signal pins lie on their edge and layer in the file's
 order.
 
 Boundary timing
@@ -131,8 +131,9 @@ Clock         SS       TT       FF
 ``clk_recon`` 204 ps   148 ps   117 ps
 ============= ======== ======== ========
 
-These are the figures of the signoff of run clean-2 (commit ``3bfba89``), the
-sign-off of release 1.0. Every port register's clock lies within 50 ps of the
+These are the figures of the signoff of runs clean-2 (commit ``3bfba89``) and
+clean-3 (commit ``6e113f3``, the sign-off of release 1.0), which built the same
+final database. Every port register's clock lies within 50 ps of the
 mean at each corner (49.55 ps at SS on ``clk_core``). Balance the neighbours' clocks
 to arrive this much after the block's clock ports, or take the difference from
 the budgets.
@@ -145,7 +146,7 @@ Power
 -----
 
 On the signoff workload (22.5 us of traffic at TT, both clocks at their
-functional periods) the block drew 92.85 mW in run clean-2: 63.15 mW in the
+functional periods) the block drew 92.85 mW in runs clean-2 and clean-3: 63.15 mW in the
 SRAM macros at their stated powers (an estimate), 7.16 mW in the clock tree,
 10.87 mW in the registers and 11.68 mW in the logic. Leakage is 1.75 mW of
 the total.
@@ -263,7 +264,8 @@ Static drop on ``VDD``                   2.36%, 16.5 mV 2.36%, 16.5 mV
 Static drop on ``VSS``                   2.14%, 15.0 mV 2.13%, 14.9 mV
 ======================================== ============== ===============
 
-These figures come from the signoff of each run. The worst ``VDD`` drop lies
+These figures come from the signoff of each run, and run clean-3 gave the
+same as clean-2. The worst ``VDD`` drop lies
 at the index macro of bank 1, and the worst ``VSS`` drop at the index macro of
 bank 2. The power is that of the testbench's sustained workload at 1.0 GHz on
 ``clk_core`` and 750 MHz on ``clk_recon``, with the activity of the routed
@@ -365,8 +367,8 @@ chip than in flat timing. Time the block's inputs with the chip's own drivers.
 The arcs carry no on-chip variation derate. ``write_timing_model`` leaves out
 the 5% on cells and nets and the 10% on the SRAM macros that the block's
 constraints set, and in flat timing the budgets' reference register is
-derated as well. Read back against flat timing, the models of run clean-2
-were optimistic in most port groups, by up to 69 ps of setup and 57 ps of
+derated as well. Read back against flat timing, the models of runs clean-2
+and clean-3 were optimistic in most port groups, by up to 69 ps of setup and 57 ps of
 hold at the request inputs, whose paths end on the index macros (:doc:`readback`). Apply
 the chip's own derates to the block's instance, and time the paths from the
 request ports flat with ``ibcref.v``, ``ibcref.spef`` and

@@ -107,14 +107,17 @@ driver with a load, or a driver whose loads are only partly annotated, stops
 the step. The session also reports the mean clock arrival of each clock, which
 you can hold against the insertion delays that the model read-back used.
 
-Results of run clean-2
-----------------------
+Results of runs clean-2 and clean-3
+-----------------------------------
 
-The table gives the worst slack in ps from the views of run clean-2 (release
-1.0), read with ``make -j2 views-readback``, with the insertion delays of the
+The table gives the worst slack in ps from the views of run clean-2, read
+with ``make -j2 views-readback``, with the insertion delays of the
 integration notes taken from the same run. The mean clock arrivals of the flat
 sessions lie within 0.5 ps of them. The netlist has 79,372 nets, and the
 same 54 drivers without a load have no parasitics.
+Run clean-3 (release 1.0) wrote the same LEF, Liberty and netlist, and a
+SPEF that differs only in its date line, and its read-back gave the same
+table.
 
 ================== ====== =========== ========== ========== ========== ========= ==========
 Group              Corner Setup model Setup flat Difference Hold model Hold flat Difference

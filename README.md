@@ -12,31 +12,30 @@ that is no longer resident. The block also keeps the palette predictor
 snapshot for wavefront restart. It is one flat block on ASAP7, built only from
 the yield-approved cell list, for a 1.0 GHz core clock.
 
-![Final layout, run clean-2 (commit 3bfba89)](runs/clean-2/layout.png)
+![Final layout, run clean-3 (commit 6e113f3)](runs/clean-3/layout.png)
 
 ## Status
 
-The design is signed off at commit `3bfba89`. Run `clean-2` (`make
-signoff` at that commit, `runs/clean-2.rst`) gave SIGNOFF PASS in both modes
-at SS, TT and FF, with 29 checks passed and none pending, and the project's
-own checks passed on its build: no banned cell in any netlist from synthesis
-to the final route, the floorplan and scan targets, the SLVT share, the scan
-shift through all 16 chains, the four-state simulation and the views check.
+The design is signed off at commit `6e113f3`. Run `clean-3` (`make
+signoff` at that commit in a clean clone, with `build/` linked to an empty
+folder, `runs/clean-3.rst`) built every stage from the cell lists and
+synthesis to the final database, the GDS and the hand-off views, and gave
+SIGNOFF PASS in both modes at SS, TT and FF, with 28 checks passed and none
+pending. The project's own checks passed on its build: no banned cell in any
+netlist from synthesis to the final route, the floorplan and scan targets,
+the SLVT share, the scan shift through all 16 chains, the four-state
+simulation and the views check. The run took 5 h 10 min.
 
-The run was made in the build folder of run `clean-1`, which was empty when
-that run started at commit `7717531`. Synthesis, the floorplan, the grid,
-the taps, scan, global placement, repair and detailed placement were built
-there, and their inputs are the same (the same hashes) at `3bfba89`, so
-`make` kept them. Every stage from the clock tree on, the GDS, the views and
-the signoff run were built at `3bfba89`. A `make signoff` started in an empty
-folder at one commit has therefore not yet been run through to the end.
+Every database, netlist, GDS, SPEF and view of clean-3 is the same, byte for
+byte, as the one of run `clean-2` (commit `3bfba89`, the same stage inputs),
+apart from the dates that the SPEF and GDS files carry. The flow therefore repeats from synthesis to
+the final database, and every figure below is the same in both runs.
 
 The figure with the least room is port skew on `clk_core` at SS, 49.55 ps
 against 50 ps. Setup has +4.6 ps at SS and hold +7.7 ps at FF. SRAM timing and
 power rest on the typical-only macro views, so every slack through a macro,
 the power and the IR drop are estimates. Later commits change no input of any
-stage of the flow; they add the view read-back, the run figures and the
-records.
+stage of the flow; they add the run's record and update the documents.
 
 Open:
 - The hand-off timing models carry no on-chip variation derate, because
@@ -47,23 +46,25 @@ Open:
 - The size is 1.4 times the planned 50,000 instances at synthesis (69,410
   cells), and 77,851 cells (fillers, decaps and taps aside) in the final
   database.
+- Port skew on `clk_core` at SS is 0.45 ps inside its limit, and the swap
+  stage ended with one port register over its own 45 ps aim. Any change to
+  the tree or the ECO needs this figure checked first.
 - One mutant survives: bank 1's index write enable stuck at 1. Its proof
   holds only while no index write coincides with a core reset, which the
   design does not keep. The crop's pending-y survivor is proved equivalent at
   the block's ports in functional mode (`doc/verification.rst`).
-- Detailed routing, the ECO, extraction, the swap stage and the final stage
-  have not been run twice, so whether they repeat byte for byte is unknown.
 
 ## Release 1.0
 
-Release 1.0 is the commit of `main` tagged `v1.0`. Every input of its flow
-is as at commit `3bfba89`, which run `clean-2` signed off, so `make signoff`
-at `v1.0` runs the same flow as clean-2. Build it with `make signoff` (or `make gds views` for the layout and views
-alone) with `build/` linked to an empty folder. The hand-off views are
+Release 1.0 is commit `6e113f3`, tagged `v1.0`, which run `clean-3` signed
+off. The later commits of `main` change only the run records and the
+documents, so `make signoff` at either builds what clean-3 built. Build it with `make signoff` (or `make gds views` for the layout and
+views alone) with `build/` linked to an empty folder. The hand-off views are
 written by `make views` from `build/flow/final.odb` into `build/views`: LEF,
 Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of each
 mode, with the GDS in `build/flow/final.gds` (`doc/integration.rst`). `make
-check-views` and `make views-readback` passed on clean-2's views.
+check-views` passed on clean-3's views as part of its `make signoff`, and
+`make views-readback` and `make check-pin-tables` passed on its build.
 
 Known limits: the SRAM macros have typical views only, so their timing and
 power are estimates; there is no timing model of the scan shift mode; the
@@ -72,41 +73,41 @@ rule of the IR analysis are the chip's to confirm (`doc/integration.rst`).
 
 ## Targets and results
 
-Every figure is from run `clean-2` (`make signoff` at commit `3bfba89`,
-`runs/clean-2.rst`) unless the row says otherwise. SRAM timing and power rest
+Every figure is from run `clean-3` (`make signoff` at commit `6e113f3` from
+an empty build folder, `runs/clean-3.rst`) unless the row says otherwise. SRAM timing and power rest
 on the typical-only macro views (timing with a 10% derate), so every slack
 through a macro, the power and the IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.0 GHz, slack >= 0 | +4.6 ps (extracted, signoff) | clean-2 |
-| Hold at SS, TT and FF | slack >= 0 | +13.3 ps at SS, +9.9 ps at TT, +7.7 ps at FF | clean-2 |
-| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | clean-2 signoff bench |
-| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | clean-2 signoff bench |
-| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | clean-2 signoff bench |
-| Coverage of lines and branches | 90% | 99.8% and 99.6% | clean-2 signoff |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; one of the two survivors proved equivalent | clean-2 signoff; make mutant-proofs |
-| Placed instances | about 50,000 | 77,851 cells in the final database (fillers, decaps and taps aside) | clean-2 |
-| Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | clean-2, check-floorplan |
-| Die area (outline at RTL freeze) | 44,600 to 44,700 um2 | 44,665 um2 (179.2 x 249.2 um) | clean-2 signoff |
-| SLVT share of instances | at most 28% | 0.2% (186 of 77,851 cells) | clean-2, final |
-| Banned cells, synthesis to final route | none | none | clean-2 |
-| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | clean-2 |
-| No control output unknown after reset | four-state simulation | passes on the synthesized netlist | clean-2 |
-| Clock pin slew | at most 60 ps at TT | 57.4 ps | clean-2 |
-| Port skew at port registers | at most 50 ps | 49.55 ps at SS, 42.0 ps at TT, 42.2 ps at FF | clean-2 |
-| DRC | no class beyond a stock block's | signoff drc and routing pass; no router marker | clean-2 |
-| LVS | clean | signoff lvs passes | clean-2 |
-| Power of the workload | none stated | 92.85 mW at TT, macros at their stated powers (estimate) | clean-2 |
-| Static IR drop | 3% per rail | 2.36% VDD, 2.14% VSS (estimate) | clean-2 |
-| Signals on M1 to M7, M8 and M9 for power | as stated | routes on M2 to M7 | clean-2 |
+| Core clock, setup at SS | 1.0 GHz, slack >= 0 | +4.6 ps (extracted, signoff) | clean-3 |
+| Hold at SS, TT and FF | slack >= 0 | +13.3 ps at SS, +9.9 ps at TT, +7.7 ps at FF | clean-3 |
+| Fetch latency, the same for every fetch | at most 18 | 15 on every fetch | clean-3 signoff bench |
+| Fetch interval, tiles of 3 lines or fewer | at most 3.0 | 3.000 | clean-3 signoff bench |
+| Fetch interval, incompressible tiles | at most 7.0 | 7.000 | clean-3 signoff bench |
+| Coverage of lines and branches | 90% | 99.8% and 99.6% | clean-3 signoff |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; one of the two survivors proved equivalent | clean-3 signoff; make mutant-proofs |
+| Placed instances | about 50,000 | 77,851 cells in the final database (fillers, decaps and taps aside) | clean-3 |
+| Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | clean-3, check-floorplan |
+| Die area (outline at RTL freeze) | 44,600 to 44,700 um2 | 44,665 um2 (179.2 x 249.2 um) | clean-3 signoff |
+| SLVT share of instances | at most 28% | 0.2% (186 of 77,851 cells) | clean-3, final |
+| Banned cells, synthesis to final route | none | none | clean-3 |
+| Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | clean-3 |
+| No control output unknown after reset | four-state simulation | passes on the synthesized netlist | clean-3 |
+| Clock pin slew | at most 60 ps at TT | 57.4 ps | clean-3 |
+| Port skew at port registers | at most 50 ps | 49.55 ps at SS, 42.0 ps at TT, 42.2 ps at FF | clean-3 |
+| DRC | no class beyond a stock block's | signoff drc and routing pass; no router marker | clean-3 |
+| LVS | clean | signoff lvs passes | clean-3 |
+| Power of the workload | none stated | 92.85 mW at TT, macros at their stated powers (estimate) | clean-3 |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.14% VSS (estimate) | clean-3 |
+| Signals on M1 to M7, M8 and M9 for power | as stated | routes on M2 to M7 | clean-3 |
 
 ## Using the repository
 
 | Command | What it does | Time on this machine |
 | --- | --- | --- |
 | `make test` | The checks that CI runs: signoff's lock, design, bench, coverage and mutants; the model tests; the self-tests of the banned-cell, SLVT, view, figure and floorplan checks; the flow to global placement without timing drive, with its checks, the SLVT share and `signoff run --early`; the pin-table check; the mutant proofs and their self-test | about 12 minutes |
-| `make signoff` | Every stage of the flow from synthesis to the final database, its GDS and the hand-off views, the full signoff run and the project's own checks | about 5 h 30 min from an empty folder (clean-1 and clean-2: stages to detailed placement 36 min, tree 11 min, global route 26 min, first detailed route 1 h 42 min, ECO 1 h 27 min, swaps 32 min, final, GDS and views 13 min, signoff 29 min, own checks) |
+| `make signoff` | Every stage of the flow from synthesis to the final database, its GDS and the hand-off views, the full signoff run and the project's own checks | 5 h 10 min from an empty folder (clean-3: cell lists and synthesis 5.5 min, floorplan to detailed placement 28 min, tree 9 min, global route 22.5 min, first detailed route and its extraction 1 h 32 min, ECO and its extraction 1 h 17 min, swaps 29 min, final, GDS and views 13 min, signoff 28 min, own checks 6 min) |
 | `make place` | The flow from synthesis to detailed placement, one database a stage under `build/flow/` | about 35 minutes |
 | `make route`, `make gds` | The flow on through detailed routing and the ECO stage to the final database and its GDS | |
 | `make views` | The hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) from `build/flow/final.odb` | a few minutes |
@@ -119,9 +120,11 @@ through a macro, the power and the IR drop are estimates.
 | `make scan-shift`, `make four-state` | The scan shift and four-state simulations | |
 | `make model` | The two protocol models under rumur | about 6 minutes, outside CI |
 
-Link `build/` to an empty folder with space for about 60 GB before `make
-signoff`. A stage runs again only when the content of its inputs changes, so
-an interrupted run resumes from the stage it was in.
+Link `build/` to an empty folder with about 10 GB of space before `make
+signoff` (clean-3's build took 4.6 GB). The detailed routing and ECO stages
+run on 14 threads and need up to about 41 GB of memory. A stage runs again
+only when the content of its inputs changes, so an interrupted run resumes
+from the stage it was in.
 
 CI runs `.ci/run`, which calls `make test`. It places without timing drive
 (`PLACE_TIMING_DRIVEN=0`), because its checks at placement (unconstrained
@@ -129,17 +132,15 @@ endpoints, constraints that match nothing, macros, supplies, utilization,
 keep-outs, pins, chains and routing layers) do not depend on how well the
 cells are placed, and the timing-driven placer alone takes about 21 minutes.
 The setting is hashed with the placement stage's inputs, so `make place` and
-`make signoff` never reuse such a database. In a clean clone with an empty home folder, `.ci/run` passed in 751 s for
-commit `4583441` (11 steps, beside the swap stage of run clean-2), in 858 s
-for commit `f284a33` (beside a signoff run) and in 686 s for commit
-`01edc0c` alone on the machine.
+`make signoff` never reuse such a database. In a clean clone with an empty
+home folder, `.ci/run` passed in 711 s for commit `6e113f3` (11 steps,
+beside the repair, detailed placement and tree stages of run clean-3), in
+751 s for commit `4583441` (beside the swap stage of run clean-2) and in
+686 s for commit `01edc0c` alone on the machine.
 
-`runs/signoff.csv` holds clean-2's figures, written by `signoff run
-signoff/ibcref.toml --record` on that run's build after its `make signoff`
-(SIGNOFF PASS, 28 passed, the record check not applicable while it writes).
-Clean-2's own signoff run held its figures against the file's earlier
-content, run vt-3's, and passed. `make signoff` now passes `--record`
-itself.
+`runs/signoff.csv` holds clean-3's figures, written by the `signoff run
+signoff/ibcref.toml --record` of its `make signoff` (the record check is not
+applicable while the run writes the file). They are the same as clean-2's.
 
 The documents are in `doc/` (reStructuredText): the interface specification
 that verification works from, the plan with its floorplan, clocking and
