@@ -110,7 +110,7 @@ through a macro, the power and the IR drop are estimates.
 | `make signoff` | Every stage of the flow from synthesis to the final database, its GDS and the hand-off views, the full signoff run and the project's own checks | 5 h 10 min from an empty folder (clean-3: cell lists and synthesis 5.5 min, floorplan to detailed placement 28 min, tree 9 min, global route 22.5 min, first detailed route and its extraction 1 h 32 min, ECO and its extraction 1 h 17 min, swaps 29 min, final, GDS and views 13 min, signoff 28 min, own checks 6 min) |
 | `make place` | The flow from synthesis to detailed placement, one database a stage under `build/flow/` | about 35 minutes |
 | `make route`, `make gds` | The flow on through detailed routing and the ECO stage to the final database and its GDS | |
-| `make views` | The hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) from `build/flow/final.odb` | a few minutes |
+| `make views` | The hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) from `build/flow/final.odb` | about 9 minutes (clean-3) |
 | `make check-views` | Pins of the views against each other, and the delay arcs' order from FF to SS | |
 | `make views-readback` | The views read back as the chip reads them, with each port group's timing from the models and from the netlist with its SPEF (`doc/readback.rst`) | about 5 minutes |
 | `make run-figures RUN=name` | The figures of the last signoff run as tables for a run record | seconds |
