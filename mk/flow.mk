@@ -254,16 +254,44 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl flow/picture.py
 	@env FLOW_BUILD=$(FLOW_BUILD) PICTURE_STAGE=$* $(OPENROAD) -log $(FLOW_BUILD)/picture_$*.log flow/picture.tcl > /dev/null
 	@$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$*.shapes $@
 
-# banned cells in every netlist present, from synthesis on
-FLOW_STAGES := synth floorplan pdn taps scan global_place repair detail_place cts global_route final
+# banned cells in every netlist, from synthesis to the final route
+# The routed stages before the final one save only their database, so their
+# netlists are written here from it, in a session of their own, and no stage
+# runs again for them. The routed stages are those that lead to the final one.
+ROUTED_STAGES := $(if $(filter detail_route,$(FINAL_SOURCE)),detail_route,$(if $(filter eco,$(FINAL_SOURCE)),detail_route eco,detail_route eco eco_vt))
+FLOW_STAGES := synth floorplan pdn taps scan global_place repair detail_place cts global_route $(ROUTED_STAGES) final
 CHECK_CELLS = $(PYTHON) scripts/check_cells.py --lists $(CELL_LISTS) $(foreach m,$(MACROS),--macro $(m))
 
-.PHONY: check-cells
-check-cells: cells
-	@test -f $(FLOW_BUILD)/synth.v || { echo "check_cells: no synthesized netlist in $(FLOW_BUILD)"; exit 1; }
-	$(CHECK_CELLS) $(wildcard $(foreach s,$(FLOW_STAGES),$(FLOW_BUILD)/$(s).v))
+define routed_netlist
+$(FLOW_BUILD)/$(1)_netlist.hash: $(FLOW_BUILD)/$(1).odb FORCE
+	$$(call stage_hash,flow/stage_netlist.tcl $(FLOW_BUILD)/$(1).odb,)
+$(FLOW_BUILD)/$(1).v: $(FLOW_BUILD)/$(1)_netlist.hash
+	@echo "flow: writing the netlist of $(1)"
+	@env NETLIST_ODB=$(FLOW_BUILD)/$(1).odb NETLIST_OUT=$$@.new openroad -no_init -no_splash -threads 1 -exit \
+	  -log $(FLOW_BUILD)/$(1)_netlist.log flow/stage_netlist.tcl > /dev/null \
+	  || { grep -E "ERROR|Error" $(FLOW_BUILD)/$(1)_netlist.log | tail -5; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach s,detail_route eco eco_vt,$(eval $(call routed_netlist,$(s))))
 
-# the check fails on a planted NAND2xp5 and reports FILLERxp5 apart
+# The check reads the netlist of every stage present in CHECK_CELLS_DIR, and
+# writes the routed stages' netlists first where their databases are there.
+# With CHECK_CELLS_ALL=1, as in the sign-off, it reads every stage's netlist
+# and fails on one that is missing.
+CHECK_CELLS_DIR ?= $(FLOW_BUILD)
+CHECK_CELLS_PRESENT = $(foreach s,$(FLOW_STAGES),$(if $(wildcard $(CHECK_CELLS_DIR)/$(s).v $(if $(filter $(s),$(ROUTED_STAGES)),$(CHECK_CELLS_DIR)/$(s).odb)),$(s)))
+CHECK_CELLS_STAGES = $(if $(CHECK_CELLS_ALL),$(FLOW_STAGES),$(CHECK_CELLS_PRESENT))
+CHECK_CELLS_ROUTED = $(foreach s,$(filter $(ROUTED_STAGES),$(CHECK_CELLS_STAGES)),$(if $(wildcard $(CHECK_CELLS_DIR)/$(s).odb),$(CHECK_CELLS_DIR)/$(s).v))
+
+.PHONY: check-cells
+check-cells: cells $(CHECK_CELLS_ROUTED)
+	@test -f $(CHECK_CELLS_DIR)/synth.v || { echo "check_cells: no synthesized netlist in $(CHECK_CELLS_DIR)"; exit 1; }
+	$(CHECK_CELLS) $(foreach s,$(CHECK_CELLS_STAGES),$(CHECK_CELLS_DIR)/$(s).v)
+
+# The check fails on a planted NAND2xp5 and reports FILLERxp5 apart. In a
+# folder of stage netlists, it fails on a banned cell planted in the ECO's
+# netlist alone, and on a missing netlist of the swap stage.
+CELLS_SELFTEST := $(FLOW_BUILD)/cells_selftest
 .PHONY: check-cells-selftest
 check-cells-selftest: cells
 	@echo "check_cells selftest: planted banned cell"
@@ -273,6 +301,20 @@ check-cells-selftest: cells
 	@echo "check_cells selftest: clean netlist with a filler"
 	@$(CHECK_CELLS) tests/cases/cells_clean.v > $(FLOW_BUILD)/cells_clean.out
 	@grep -q "physical-only FILLERxp5_ASAP7_75t_R" $(FLOW_BUILD)/cells_clean.out
+	@echo "check_cells selftest: banned cell in the ECO's netlist"
+	@rm -rf $(CELLS_SELFTEST); mkdir -p $(CELLS_SELFTEST)
+	@for s in $(FLOW_STAGES); do cp tests/cases/cells_clean.v $(CELLS_SELFTEST)/$$s.v; done
+	@cp tests/cases/cells_planted.v $(CELLS_SELFTEST)/eco.v
+	@$(MAKE) --no-print-directory check-cells CHECK_CELLS_DIR=$(CELLS_SELFTEST) CHECK_CELLS_ALL=1 \
+	  > $(FLOW_BUILD)/cells_routed.out 2>&1; test $$? -ne 0
+	@grep -q "check_cells: reading $(CELLS_SELFTEST)/eco_vt.v" $(FLOW_BUILD)/cells_routed.out
+	@grep -q "check_cells: eco.v: BANNED NAND2xp5_ASAP7_75t_R" $(FLOW_BUILD)/cells_routed.out
+	@test "$$(grep -c BANNED $(FLOW_BUILD)/cells_routed.out)" -eq 1
+	@echo "check_cells selftest: missing netlist of the swap stage"
+	@cp tests/cases/cells_clean.v $(CELLS_SELFTEST)/eco.v; rm $(CELLS_SELFTEST)/eco_vt.v
+	@$(MAKE) --no-print-directory check-cells CHECK_CELLS_DIR=$(CELLS_SELFTEST) CHECK_CELLS_ALL=1 \
+	  > $(FLOW_BUILD)/cells_missing.out 2>&1; test $$? -ne 0
+	@grep -q "check_cells: missing netlist $(CELLS_SELFTEST)/eco_vt.v" $(FLOW_BUILD)/cells_missing.out
 	@echo "check_cells selftest: PASS"
 
 # floorplan and scan targets on a placed database

@@ -10,7 +10,7 @@ signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); failed=0; \
 	signoff run signoff/ibcref.toml --record --out $(SIGNOFF_OUT) -j $(THREADS) | tee $(SIGNOFF_OUT).log || failed=1; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed=1; \
-	$(MAKE) --no-print-directory check-cells || failed=1; \
+	$(MAKE) --no-print-directory check-cells CHECK_CELLS_ALL=1 || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_BUILD)/final.odb || failed=1; \
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FLOW_BUILD)/final.v || failed=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final.v || failed=1; \
