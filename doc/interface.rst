@@ -36,8 +36,9 @@ Port            Direction Description
 ``rst_recon_n`` in        Reconstruction reset, active low, asserted asynchronously
 =============== ========= ============================================================
 
-Both clocks run in every reset state. In the shift mode both clock ports run at
-100 MHz with ``scan_en`` and ``scan_mode`` high.
+Both clocks run in every reset state. While neither reset is asserted, either
+clock may pause. In the shift mode both clock ports run at 100 MHz with
+``scan_en`` and ``scan_mode`` high.
 
 Ports
 -----
@@ -56,6 +57,14 @@ Port             Dir Width  Description
 ``rc_tuser``     in  32     Packet type, beat number and position
 ``rc_tlast``     in  1      Last beat of a packet
 ================ === ====== ===================================================
+
+The store needs at most ``10 + n`` ``clk_core`` cycles for each tile of ``n``
+lines, more than the 8 ns of its six beats, so ``rc_tready`` is low for part of
+a full-rate stream. A tile that opens a CTU needs 6 cycles more, and one that
+evicts ``k`` CTUs to make room in its bank's ring needs ``5 + k`` more. Each
+fetch that reads the tile's bank while its lines are written adds at most one
+cycle, and all fetches together add at most ``(n + 3) / 2`` cycles, rounded
+down.
 
 Fetch request (``clk_core``, west edge)
 
@@ -82,7 +91,7 @@ Port              Dir Width  Description
 ================= === ====== ==================================================
 
 ``res_oldest``, ``res_newest`` and ``res_written`` are zero while ``res_valid``
-is low.
+is low. ``res_picture`` is zero from a core reset until the next picture start.
 
 Reference block (``clk_core``, east edge)
 
@@ -111,6 +120,9 @@ Port              Dir Width  Description
 ``pal_data``      out 28     Y in 7:0, Cb in 15:8, Cr in 23:16, valid bit in 24,
                              row tag in 27:25
 ================= === ====== ==================================================
+
+``pal_last``, ``pal_index`` and ``pal_data`` are zero while ``pal_valid`` is
+low.
 
 Test (south edge)
 
@@ -158,7 +170,8 @@ Picture start       1     Width in CTUs in 7:0 (1 to 128), height in CTUs in
                           zero
 Palette snapshot    16    Beat ``k`` carries entries ``4k`` to ``4k+3``. Entry
                           ``4k+e`` is in bits ``32e+24:32e`` as valid (bit 24),
-                          Cr, Cb and Y (bits 7:0)
+                          Cr, Cb and Y (bits 7:0), and bits ``32e+31:32e+25``
+                          are ignored
 Palette restore     1     Payload unused
 =================== ===== ======================================================
 
@@ -171,11 +184,12 @@ Beat sequence rules
 
 The store checks every beat against the packet that it is receiving.
 
-- A beat with beat number 0 starts a new packet. A packet that was not complete
-  is discarded first.
+- A beat with beat number 0 and the right ``rc_tlast`` starts a new packet. A
+  packet that was not complete is discarded first.
 - A beat whose number is not the next one, whose type or position differs from
   the packet's, or whose ``rc_tlast`` is wrong for its number discards the
-  packet that was in progress and is discarded itself. Every beat up to the next
+  packet that was in progress and is discarded itself. A beat 0 with a wrong
+  ``rc_tlast`` leaves its tile's entry as it was. Every beat up to the next
   beat 0 is then discarded too.
 - A discarded tile is a dropped tile. If its position is inside the picture and
   its CTU is the newest resident CTU or a later one, its index entry is written
@@ -232,8 +246,8 @@ Acceptance and latency
 A fetch is accepted at the rising edge A at which ``req_valid`` and
 ``req_ready`` are both high. Its result appears with ``ref_valid`` high in
 exactly the cycle that follows edge ``A + L``, for every accepted fetch, error
-fetches included. The store may hold ``req_ready`` low for any number of cycles
-but never changes L.
+fetches included. Every fetch is accepted at the earliest edge that the rules
+below allow, and L never changes.
 
 ``req_ready`` is registered. It rises no earlier than the second edge after the
 request appears, so the request is accepted at the third edge at the earliest,
@@ -330,12 +344,12 @@ CTUs arrive in raster order, and a CTU's slot is its raster index modulo 16.
 The first tile of a CTU later than the newest opens it: the CTU that held its
 slot is evicted, the slot's index entries are cleared, and then the new CTU
 becomes the newest. A tile of a CTU beyond the newest plus one evicts every
-resident CTU before its own opens. Each bank is a ring of 512 lines, and when a
-tile would overwrite lines of the oldest CTU, the oldest CTU is evicted first.
-The oldest CTU advances by one at each eviction. A tile that finds its bank's
-ring full of the newest CTU's own lines (possible only when tiles of that CTU
-are sent again many times) is dropped and its entry gets the dropped mark,
-because waiting for room would never end.
+resident CTU before its own opens. Each bank is a ring of 512 lines. While a
+tile does not fit in its bank's ring, the oldest CTU is evicted, also one with
+no lines in that bank. The oldest CTU advances by one at each eviction. A tile
+that does not fit when the newest CTU is the only resident CTU (possible only
+when tiles of that CTU are sent again many times) is dropped and its entry gets
+the dropped mark, because waiting for room would never end.
 
 A picture start evicts every CTU, sets the picture number and size, and leaves
 the window empty (``res_valid`` low) until the first tile of the new picture.
@@ -345,10 +359,11 @@ Palette
 
 A palette snapshot writes its 64 entries, with the packet's row tag, into the
 snapshot store. A palette restore then drives the 64 entries on ``pal_`` in
-consecutive cycles, entry 0 first, with ``pal_last`` on entry 63. The readout
-starts within 8 cycles after the restore packet is taken from the stream, and
-packets behind it wait until the readout ends. Entries that no snapshot wrote
-are undefined.
+consecutive cycles, entry 0 first, with ``pal_last`` on entry 63. When no
+earlier packet is still waiting, the readout starts within 8 ``clk_core`` cycles
+after the restore beat is accepted. Otherwise it follows the packets ahead of it
+in stream order. Packets behind it wait until the readout ends. Entries that no
+snapshot wrote are undefined.
 
 Resets
 ------
@@ -367,10 +382,11 @@ Core reset
    ``rc_tready`` within four ``clk_recon`` edges. The core logic enters reset
    within 10 ``clk_core`` edges after ``rst_core_n`` falls. While the core is in
    reset, ``req_ready``, ``ref_valid`` and ``pal_valid`` are low, ``res_valid``
-   is low, and the stream buffer is emptied. Fetches accepted before the reset
-   return no result. On release the core leaves reset first and ``rc_tready``
-   rises last. The store then discards the stream up to the next picture start,
-   and every fetch until then is an error fetch.
+   is low, and the stream buffer is emptied. Results due before the core enters
+   reset are still delivered. A fetch whose result is due later returns none. A
+   core reset keeps the snapshot entries. On release the core leaves reset first
+   and ``rc_tready`` rises last. The store then discards the stream up to the
+   next picture start, and every fetch until then is an error fetch.
 
 Both resets
    The core reset rules apply.

@@ -227,9 +227,11 @@ the fetch outcome), which covers the cycles in which the slot still holds the
 previous CTU's entries. A tile of a CTU beyond the newest plus one evicts every
 resident CTU before its own CTU opens.
 
-Each bank keeps a write pointer into its ring and the first line of every
-resident CTU. A tile's lines are written at the pointer. When they would reach
-the first line of the oldest CTU in that bank, the oldest CTU is evicted first.
+Each bank keeps a write pointer into its ring, the number of lines in use and
+the number that each resident CTU holds. A tile's lines are written at the
+pointer. While a tile does not fit in its bank's ring, the oldest CTU is
+evicted, also one with no lines in that bank. A tile that does not fit when the
+newest CTU is the only resident CTU is dropped with the dropped mark.
 A tile is written to the pool before its index entry, and its bit in
 ``res_written`` is set no earlier than the first lookup that returns the new
 entry.
@@ -260,6 +262,43 @@ reads alternate between the two macros, and two fetches back to back on a bank
 can read one macro in two consecutive cycles (the last line of one and the first
 of the next) but never three. A pending write therefore waits at most two cycles
 and is never starved.
+
+Stream rate
+~~~~~~~~~~~
+
+The allocator sets the rate of the stream. For a tile of the newest CTU it
+spends one cycle each in ``IDLE``, ``SETTLE``, ``CLASSIFY``, ``ROOM`` and
+``INDEX`` and one cycle a line in ``WRITE``, and it takes the tile event at the
+end of ``INDEX``. The compressor's event register is also its packing buffer,
+so the next tile's first sub-block waits in stage 4 until that edge, and the
+next event is complete five edges later. A tile of ``n`` lines therefore takes
+``10 + n`` ``clk_core`` cycles, while its six beats take 8 ns at the port.
+
+Other steps add to this:
+
+- Opening a CTU adds the four clear writes, ``HOLD`` and ``PUBLISH``, which is
+  6 cycles. The eviction of the slot's previous CTU in ``CLASSIFY`` adds
+  nothing, because its fence has run out by the first write.
+- Evicting ``k`` CTUs in ``ROOM`` adds ``k`` cycles there and then the fence of
+  6 cycles, less the cycle that ``ROOM`` takes anyway, which is ``5 + k``.
+- A fetch's reads of a bank alternate between its two macros, and so do a
+  tile's writes, so once a write has waited for a read it keeps to the macro
+  that the reads leave idle. Each fetch whose reads meet the writes delays them
+  by at most one cycle, at the first read that they meet. The writes of ``n``
+  lines with ``s`` such delays take cycles 0 to ``n + s - 1``. The reads of
+  successive fetches on a bank end at least 3 cycles apart, so the last of the
+  ``s`` fetches starts reading in cycle ``3(s - 2) + 1`` or later, and it must
+  do so before the last write. This gives ``s <= (n + 3) / 2``.
+
+The clock crossing adds nothing. The beat written into a FIFO entry that the
+core has read reaches the core within five ``clk_recon`` and four ``clk_core``
+edges of that read (a synchronizer of up to three edges on each side, the
+registered ``rc_tready``, the write and the read), which is 10.7 ns, and later
+refills follow one every 1.33 ns. The core reads six beats in consecutive
+cycles every ``10 + n`` cycles or more, the first two of them left over from
+earlier refills. The refill ``j`` (from 0) of one such burst is therefore
+needed no earlier than ``13 + j`` ns after the burst began, and the four that
+the next burst reads are there by ``10.7 + 1.33j`` ns.
 
 Fetch pipeline
 --------------
@@ -330,8 +369,9 @@ for each tile, which gives the second term of the rule in :doc:`interface`
 The request side sets a floor of three cycles. After an accept at A, the next
 request is on the port in cycle A, the index macros capture its address at
 ``A + 1``, the decision loads ``req_ready`` at ``A + 2``, and the earliest accept
-is ``A + 3``. The interval between accepts is therefore the largest of 3, the
-line counts of the new fetch's tiles, and ``ceil(6 / DECODERS_PER_LANE)``.
+is ``A + 3``. For fetches that read the same banks, the interval between
+accepts is therefore the largest of 3, the line counts of the new fetch's tiles,
+and ``ceil(6 / DECODERS_PER_LANE)``.
 
 ==================================== ========================= ================
 Tiles of every fetch                 Interval at two decoders  At one decoder

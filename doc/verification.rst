@@ -55,7 +55,8 @@ Bank reservations        A data fetch reads bank b no sooner than
                          max(n_b, 3) cycles after the last fetch that read it
 Residency map            ``res_valid``, ``res_picture``, ``res_oldest``,
                          ``res_newest`` and ``res_written`` follow the model's
-                         events in order, zero while ``res_valid`` is low
+                         events in order, with ``res_oldest``, ``res_newest``
+                         and ``res_written`` zero while ``res_valid`` is low
 Palette                  64 consecutive entries per restore, ``pal_index`` 0
                          to 63, ``pal_last`` on entry 63, data of the last
                          snapshot with its row tag, and no packet behind a
@@ -284,12 +285,14 @@ What the ports cannot show
 - Outside the clear sweep, a fetch within about one event of an eviction may
   return the old data or an error. The sweep takes the clear edge from the
   residency map, so it also requires the map to show a clear from the edge at
-  which it takes effect, which :doc:`interface` implies but does not state.
+  which it takes effect.
 - The fence, the write slots and write before publish are seen only through
   data that would be wrong. A fence that is long enough only because a write
   gives way to a read of its macro cannot be told apart at the ports.
 - When the store takes a restore packet from its buffer is not visible, so the
-  readout is only required to start within 400 cycles of the beat.
+  bench requires the readout to start within 400 cycles of the beat. It does
+  not check the start within 8 cycles that :doc:`interface` gives for a
+  restore with no earlier packet still waiting.
 - A reset's internal sequence (the acknowledge between the domains, the buffer
   clear) is judged only through the port bounds and the beats that follow.
 - The bench starts from a random state only in the gate-level runs. In RTL
