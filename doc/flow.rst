@@ -4,7 +4,10 @@ Physical flow
 The block is built by its own Yosys and OpenROAD scripts, one Tcl script per
 stage, driven by ``mk/flow.mk``. Each stage reads the database of the stage
 before it and writes ``build/flow/<stage>.odb`` and a netlist
-``build/flow/<stage>.v``. A stage runs again only when the content of its
+``build/flow/<stage>.v``. The detailed route, the ECO and the swap stage
+write only their database, and ``flow/stage_netlist.tcl`` writes their
+netlists from it in a session of its own when the banned-cell check asks for
+them. A stage runs again only when the content of its
 inputs changes: its scripts, the database or netlist before it, the RTL, the
 constraints and its settings are hashed into ``build/flow/<stage>.hash``, and
 that file is rewritten only when the hash differs.
@@ -57,7 +60,10 @@ Target                     What it does
 ``make flow-place``        Placement with its picture and both checks
 ``make ci-flow``           Synthesis to global placement, the CI checks and
                            ``signoff run --early`` on the placed database
-``make check-cells``       Banned-cell check on every netlist present
+``make check-cells``       Banned-cell check on the netlist of every stage
+                           present, the routed stages' netlists written first
+                           from their databases (every stage's with
+                           ``CHECK_CELLS_ALL=1``, as in ``make signoff``)
 ``make check-floorplan``   Floorplan and scan targets on a placed database
                            (``CHECK_PLACED``, detailed placement by default)
 ``make route``             Every stage to the final database
@@ -130,7 +136,12 @@ at every corner on each run and writes ``approved.txt``, ``dont_use.txt``,
 Fillers, decaps and taps have no Liberty view and no signal pin. They are
 listed apart, so the one-site ``FILLERxp5`` stays usable.
 ``scripts/check_cells.py`` fails on any banned cell or any cell that is not on
-either list, and reports the physical-only cells apart.
+either list, and reports the physical-only cells apart. In ``make signoff`` it
+reads the netlists of all 14 stages, from ``synth.v`` through
+``detail_route.v``, ``eco.v`` and ``eco_vt.v`` to ``final.v``, and fails on a
+missing one. Its self-test plants a banned cell in the ECO's netlist of a
+folder of stage netlists, and removes the swap stage's netlist, and sees the
+check fail on each.
 
 Floorplan
 ---------
