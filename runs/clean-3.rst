@@ -2,7 +2,7 @@ Clean run clean-3
 =================
 
 SIGNOFF PASS, with the project's own checks passing. ``make signoff`` at
-commit ``6e113f3`` (tagged ``v1.0`` when the run started), in a clean clone
+commit ``6e113f3``, in a clean clone
 with ``build/`` linked to an empty folder. Every stage was built in this run:
 the approved cell list, synthesis, every stage of the flow to the final
 database, the GDS, the hand-off views, the signoff run with ``--record`` and
@@ -87,6 +87,10 @@ Own checks
    four_state: PASS on the netlist build/flow/synth.v in 30 s
    check_views: PASS 1276 signal pins agree in all five views
    check_views: PASS 1047 arcs (2094 delay tables) ordered ff < tt < ss
+
+``check_cells`` read 11 netlists, those of synthesis through global routing
+and of the final stage. The first detailed route, the ECO and the swap stage
+wrote no netlist, so the check did not cover them.
 
 After the run, ``make check-pin-tables`` passed on its final database
 (``pin_tables: PASS``), and ``make -j2 views-readback`` passed on its views

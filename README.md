@@ -21,8 +21,8 @@ signoff` at that commit in a clean clone, with `build/` linked to an empty
 folder, `runs/clean-3.rst`) built every stage from the cell lists and
 synthesis to the final database, the GDS and the hand-off views, and gave
 SIGNOFF PASS in both modes at SS, TT and FF, with 28 checks passed and none
-pending. The project's own checks passed on its build: no banned cell in any
-netlist from synthesis to the final route, the floorplan and scan targets,
+pending. The project's own checks passed on its build: no banned cell in the
+netlists of synthesis through global routing and of the final stage, the floorplan and scan targets,
 the SLVT share, the scan shift through all 16 chains, the four-state
 simulation and the views check. The run took 5 h 10 min.
 
@@ -38,6 +38,11 @@ the power and the IR drop are estimates. Later commits change no input of any
 stage of the flow; they add the run's record and update the documents.
 
 Open:
+- The banned-cell check of clean-3 read 11 netlists and not those of the
+  first detailed route, the ECO and the swap stage, which save only their
+  database. From commit `6b58c53` on, `make signoff` writes those three
+  netlists from the saved databases and checks all 14; no full run of it has
+  ended yet.
 - The hand-off timing models carry no on-chip variation derate, because
   `write_timing_model` leaves them out. Read back against flat timing, the
   models of run clean-2 were optimistic by up to 69 ps at the request inputs
@@ -56,7 +61,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit `6e113f3`, tagged `v1.0`, which run `clean-3` signed
+Release 1.0 is commit `6e113f3`, which run `clean-3` signed
 off. The later commits of `main` change only the run records and the
 documents, so `make signoff` at either builds what clean-3 built. Build it with `make signoff` (or `make gds views` for the layout and
 views alone) with `build/` linked to an empty folder. The hand-off views are
@@ -91,7 +96,7 @@ through a macro, the power and the IR drop are estimates.
 | Starting utilization and aspect | 52%, 1.4 | 52.0%, 1.40 (core 174.9 x 244.9 um) | clean-3, check-floorplan |
 | Die area (outline at RTL freeze) | 44,600 to 44,700 um2 | 44,665 um2 (179.2 x 249.2 um) | clean-3 signoff |
 | SLVT share of instances | at most 28% | 0.2% (186 of 77,851 cells) | clean-3, final |
-| Banned cells, synthesis to final route | none | none | clean-3 |
+| Banned cells, synthesis to final route | none | none in the 11 netlists checked (synthesis to global route, final); the routed stages' netlists were not checked | clean-3 |
 | Scan | 16 chains, full scan | 16 chains, 14,334 scan flops, shift passes on the final netlist | clean-3 |
 | No control output unknown after reset | four-state simulation | passes on the synthesized netlist | clean-3 |
 | Clock pin slew | at most 60 ps at TT | 57.4 ps | clean-3 |
@@ -116,7 +121,7 @@ through a macro, the power and the IR drop are estimates.
 | `make run-figures RUN=name` | The figures of the last signoff run as tables for a run record | seconds |
 | `make check-pin-tables` | The pin order tables of `doc/pin_order.rst` against `constraints/ibcref_pin_order.txt` and the placed pins of a database (`CHECK_PLACED`) | |
 | `make mutant-proofs` | Equivalence proofs of the two surviving mutants (`make mutant-proofs-selftest` shows them failing on planted mutants) | |
-| `make check-cells` | The banned-cell check on every netlist that has been built | |
+| `make check-cells` | The banned-cell check on the netlist of every stage present, the routed stages' netlists first written from their databases (all 14 with `CHECK_CELLS_ALL=1`, as in `make signoff`) | |
 | `make scan-shift`, `make four-state` | The scan shift and four-state simulations | |
 | `make model` | The two protocol models under rumur | about 6 minutes, outside CI |
 
