@@ -95,8 +95,8 @@ Command                                         Result
                                                 database
 =============================================== ===============================================
 
-The final databases of runs vt-3, clean-2 and clean-3 and of the trial of
-eco-3 pass this check. All 1,276 signal pins lie on their edge and layer in the file's
+The final databases of runs vt-3, clean-2, clean-3 and clean-4 and of the
+trial of eco-3 pass this check. All 1,276 signal pins lie on their edge and layer in the file's
 order.
 
 Boundary timing
@@ -131,9 +131,9 @@ Clock         SS       TT       FF
 ``clk_recon`` 204 ps   148 ps   117 ps
 ============= ======== ======== ========
 
-These are the figures of the signoff of runs clean-2 (commit ``3bfba89``) and
-clean-3 (commit ``6e113f3``, the sign-off of release 1.0), which built the same
-final database. Every port register's clock lies within 50 ps of the
+These are the figures of the signoff of runs clean-2 (commit ``3bfba89``),
+clean-3 (commit ``6e113f3``, release 1.0) and clean-4 (commit ``6b58c53``,
+release 1.1), which built the same final database. Every port register's clock lies within 50 ps of the
 mean at each corner (49.55 ps at SS on ``clk_core``). Balance the neighbours' clocks
 to arrive this much after the block's clock ports, or take the difference from
 the budgets.
@@ -146,7 +146,7 @@ Power
 -----
 
 On the signoff workload (22.5 us of traffic at TT, both clocks at their
-functional periods) the block drew 92.85 mW in runs clean-2 and clean-3: 63.15 mW in the
+functional periods) the block drew 92.85 mW in runs clean-2, clean-3 and clean-4: 63.15 mW in the
 SRAM macros at their stated powers (an estimate), 7.16 mW in the clock tree,
 10.87 mW in the registers and 11.68 mW in the logic. Leakage is 1.75 mW of
 the total.
@@ -264,8 +264,8 @@ Static drop on ``VDD``                   2.36%, 16.5 mV 2.36%, 16.5 mV
 Static drop on ``VSS``                   2.14%, 15.0 mV 2.13%, 14.9 mV
 ======================================== ============== ===============
 
-These figures come from the signoff of each run, and run clean-3 gave the
-same as clean-2. The worst ``VDD`` drop lies
+These figures come from the signoff of each run, and runs clean-3 and
+clean-4 gave the same as clean-2. The worst ``VDD`` drop lies
 at the index macro of bank 1, and the worst ``VSS`` drop at the index macro of
 bank 2. The power is that of the testbench's sustained workload at 1.0 GHz on
 ``clk_core`` and 750 MHz on ``clk_recon``, with the activity of the routed

@@ -107,8 +107,8 @@ driver with a load, or a driver whose loads are only partly annotated, stops
 the step. The session also reports the mean clock arrival of each clock, which
 you can hold against the insertion delays that the model read-back used.
 
-Results of runs clean-2 and clean-3
------------------------------------
+Results of runs clean-2, clean-3 and clean-4
+--------------------------------------------
 
 The table gives the worst slack in ps from the views of run clean-2, read
 with ``make -j2 views-readback``, with the insertion delays of the
@@ -117,7 +117,9 @@ sessions lie within 0.5 ps of them. The netlist has 79,372 nets, and the
 same 54 drivers without a load have no parasitics.
 Run clean-3 (release 1.0) wrote the same LEF, Liberty and netlist, and a
 SPEF that differs only in its date line, and its read-back gave the same
-table.
+table. The read-back of run clean-4 (release 1.1) gave the same table, with the
+mean clock arrivals within 0.5 ps of the insertion delays and the same 54
+drivers without parasitics.
 
 ================== ====== =========== ========== ========== ========== ========= ==========
 Group              Corner Setup model Setup flat Difference Hold model Hold flat Difference

@@ -123,6 +123,10 @@ Run           Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC        
 ``clean-3``   final           +4.6      0         +7.7      0        signoff DRC    SIGNOFF PASS from an
                                                                      and LVS pass   empty folder, every
                                                                                     database as clean-2's
+``clean-4``   final           +4.6      0         +7.7      0        signoff DRC    SIGNOFF PASS from an
+                                                                     and LVS pass   empty folder, all 14
+                                                                                    netlists free of
+                                                                                    banned cells
 ============= =============== ========= ========= ========= ======== ============== =====================
 
 Records: :doc:`place-1`, which also covers ``place-0``, :doc:`route-1`,
@@ -144,8 +148,11 @@ in an empty build folder, stopped in detailed routing) and :doc:`clean-2`
 (``make signoff`` at commit ``3bfba89`` in clean-1's folder, from the tree
 stage on, which gave SIGNOFF PASS) and :doc:`clean-3` (``make signoff`` at
 commit ``6e113f3`` in an empty build folder, which gave SIGNOFF PASS and the
-same databases as clean-2).
+same databases as clean-2) and :doc:`clean-4` (``make signoff`` at commit
+``6b58c53`` in an empty build folder, with the routed stages' netlists in the
+banned-cell check, which gave SIGNOFF PASS and the same figures and layout
+picture as clean-3).
 
-``signoff.csv`` holds the signoff figures of ``clean-3``, written by the
+``signoff.csv`` holds the signoff figures of ``clean-4``, written by the
 ``signoff run signoff/ibcref.toml --record`` of its ``make signoff`` (SIGNOFF
 PASS).
