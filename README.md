@@ -146,8 +146,9 @@ keep-outs, pins, chains and routing layers) do not depend on how well the
 cells are placed, and the timing-driven placer alone takes about 21 minutes.
 The setting is hashed with the placement stage's inputs, so `make place` and
 `make signoff` never reuse such a database. In a clean clone with an empty
-home folder, `.ci/run` passed in 621 s for commit `6b58c53` (11 steps,
-beside the synthesis and global placement of run clean-4), in 711 s for
+home folder, `.ci/run` passed in 555 s for commit `93a2129` (11 steps,
+alone on the machine), in 621 s for commit `6b58c53` (beside the synthesis
+and global placement of run clean-4), in 711 s for
 commit `6e113f3` (beside the repair, detailed placement and tree stages of
 run clean-3), in
 751 s for commit `4583441` (beside the swap stage of run clean-2) and in
